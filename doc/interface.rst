@@ -46,7 +46,8 @@ scan_out          out    11     scan chain outputs
 ================  =====  =====  ===================================================
 
 A transfer takes place on a rising edge of ``clk`` at which valid and ready
-are both 1. ``rin_ready`` and ``mark_ready`` may fall without a transfer.
+are both 1. ``rin_ready`` and ``mark_ready`` may fall without a transfer, and
+the warper does not rely on a valid being held until its transfer.
 ``wout_valid`` has no ready: a beat is presented for exactly one cycle.
 
 Scan chain 2j+k is chain k of lane j (j = 0 to 3, k = 0 or 1). Chains 8 and
@@ -96,8 +97,11 @@ APB map
 
 Every access passes the clock-domain bridge and takes several cycles of both
 clocks, with ``apb_pready`` low meanwhile. An address that is not listed
-completes with ``apb_pslverr`` and has no effect. Register writes ignore
-``apb_pstrb``. Memory writes use it as a byte mask.
+completes with ``apb_pslverr`` and has no effect, and so does a write to a
+read-only register. Register writes ignore ``apb_pstrb``. Memory writes use
+it as a byte mask. A complete mark set counts as waiting until the fit's last
+read of it. An ERROR flag that the core sets in the same cycle as a write
+clears it stays set.
 
 =============  ====================  ======  ==========================================
 Address        Name                  Access  Contents
@@ -105,8 +109,9 @@ Address        Name                  Access  Contents
 0x0000         ID                    RO      0x4157_0001
 0x0004         STATUS                RO      [4:0] complete mark sets waiting (0 to 16);
                                              [12:8] slot of the next field;
-                                             [16] fit busy; [17] next field waiting for
-                                             its slot
+                                             [16] fit busy; [17] 1 while rin_ready is
+                                             held low at a field boundary because the
+                                             field's fit or settings are not valid
 0x0008         ERROR                 RW1C    [0] rows: a row count outside 14 to 4,096
                                              was written; [1] sof: a beat's rin_sof
                                              disagreed with the beat count
@@ -120,8 +125,10 @@ Address        Name                  Access  Contents
                                              0x1004 + 8n
 =============  ====================  ======  ==========================================
 
-A write to the low half of coefficient word 16s + 10 sets slot s's settings
-valid when bits 12 to 0 hold 14 to 4,096, and sets ERROR.rows otherwise. A
+A write to the low half of coefficient word 16s + 10 with all four strobes
+sets slot s's settings valid when bits 12 to 0 hold 14 to 4,096, and sets
+ERROR.rows otherwise. A write to that half with fewer strobes completes with
+``apb_pslverr`` and has no effect. A
 write to any of words 16s + 10 to 16s + 15 while slot s's settings are valid
 completes with ``apb_pslverr`` and has no effect, so the settings of a queued
 field cannot change under it. Every other memory word can be read and written
@@ -144,10 +151,11 @@ coefficient memory  fit, then broadcast, then APB                coef_valid is 0
 2P line-buffer bank port A writes, port B reads                  never the same address (plan)
 ==================  ===========================================  ==================================
 
-An APB write and a fit or mark-port write to the same memory word in nearby
-cycles take effect in the order in which they are granted. APB can overwrite
-a mark set or coefficients that the core is using; the result is then that of
-the new contents from the access on.
+An APB write and a fit or mark-port write to the same memory word take
+effect in the order in which they are granted, which the APB master cannot
+see. While the APB access waits, either value can therefore result. APB can
+overwrite a mark set or coefficients that the core is using, and the core then
+uses the new contents from the access on.
 
 Other cases:
 
@@ -173,15 +181,27 @@ rst_n low                 The core and all four lanes reset at once. rin_ready,
                           mark_ready and wout_valid are 0 from the next edge until
                           the reset ends. Fit and settings marks, the mark ring, the
                           field and set counters and ERROR clear. Memory contents
-                          stay. Beats in flight are lost, and no partial row is sent.
+                          stay. Beats in flight are lost: a row being sent is cut
+                          at the reset, and nothing from before the reset is sent
+                          after it ends.
 rst_n high again          Released through a two-stage synchronizer. The first field
                           after it is field 0 and takes mark set 0.
 APB access in core reset  Completes with apb_pslverr and has no effect, whether it
-                          started during the reset or was waiting when it began.
+                          started during the reset or was waiting when it began. A
+                          write that the core granted before rst_n fell has taken
+                          effect. The APB half keeps its own copy of the core
+                          reset, asserted with rst_n and released two apb_clk
+                          edges after rst_n rises. An access whose setup phase is
+                          on the first apb_clk edge after rst_n rises is refused,
+                          one on the third or a later edge is served, and one on
+                          the second edge can go either way.
 apb_rst_n low             The APB half of the bridge returns to idle at once, and
-                          apb_pready is 1 with apb_pslverr 0. The stream, the fit and
-                          the registers carry on. The core half drops a request whose
-                          req falls before it is granted.
+                          apb_pready and apb_pslverr are 1, so an access during the
+                          reset is refused. The stream, the fit and the registers
+                          carry on. The core half drops a request whose req falls
+                          before it is granted. A write that was waiting when the
+                          reset began takes effect in full if the core grants it
+                          within three clk cycles, and has no effect otherwise.
 apb_rst_n high again      The APB half raises no req until its synchronized ack has
                           been 0 for two apb_clk cycles, so the first access after
                           the reset is served normally and no earlier one completes.
@@ -191,15 +211,18 @@ The bridge holds the address, data, strobes and direction of a request in
 ``apb_clk`` registers without reset, loaded only when a new req is raised.
 They therefore stay stable from req until the core has seen req fall,
 through an APB reset too. An APB write that the core has granted completes in
-full, and one not yet granted when req falls has no effect.
+full, and one not yet granted when req falls has no effect. The core half
+raises ack only while its synchronized req is high, so an access that an APB
+reset abandoned is never acknowledged to a later one.
 
 In ``test_mode`` every reset net is driven from its port through a multiplexer
-after the reset synchronizer and after the lanes' registered copy, so that
+after each reset synchronizer, the lanes' own synchronizers included, so that
 scan shifting never resets a chain.
 
 Latency and throughput
 ----------------------
 
-The stream carries 16 pixels a cycle. Every warped beat follows its input
-beat by exactly 847 cycles, counted as in the plan's schedule section, on
-every lane and row.
+The stream carries 16 pixels a cycle. The first warped beat of every lane's
+output row follows the first input beat of that lane's row by exactly 847
+cycles, counted as in the plan's Schedule and latency section, on every lane
+and row.

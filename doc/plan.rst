@@ -12,8 +12,7 @@ stripe of the row.
 
 This document is the specification. The port and register view, with every
 case where requests meet on one resource, is in the *Madura-AW interface*
-document (``doc/interface.rst``). The reference model in ``model/`` follows
-this document bit for bit.
+document. The reference model follows this document bit for bit.
 
 .. contents::
    :local:
@@ -120,7 +119,13 @@ window of two rows by 16 pixels, placed by the group's first column (j = 0):
 .. code-block:: text
 
    row base    yb = floor(sy_0 / 16)
-   word base   wb = floor(sx_0 / 128)         window columns 8wb to 8wb+15
+   word base   wb = min(floor(sx_0 / 128), 32k + 32)
+                                              window columns 8wb to 8wb+15
+
+where k = floor(4g / 256) is the group's lane. The limit keeps the window
+inside the 36 words that lane k stores of a row (plan, Line buffer). It never
+changes a dose, because every column that a window of base 32k + 33 could
+reach also lies inside the window of base 32k + 32.
 
 Each column j of the group (0 to 3) is clamped into the window:
 
@@ -152,9 +157,10 @@ and a row yb+1 with fy = 0 has weight 0: such pixels are taken as 0 and are
 never read from the line buffer.
 
 The clamp changes the result only where a column's source leaves its group's
-window. With |dx_j - dx_0| at most 4 pixels across a group, lx stays inside.
-With dy changing by at most 1/16 pixel across a group, the clamp moves a
-column's row fraction by at most 1/16 pixel. A polynomial with dx and dy
+window. lx stays inside for every position of the first column when
+-16j <= dx_j - dx_0 <= 113 - 16j (in 1/16 pixel). With dy changing by at most
+1/16 pixel across a group, the clamp moves a column's row fraction by at most
+1/16 pixel. A polynomial with dx and dy
 gradients of at most 1/48 pixel a column in y and 1 pixel a column in x is
 therefore warped to within 1/16 pixel of the unclamped sample.
 
@@ -202,8 +208,10 @@ lanes therefore never meet on the egress bus.
 Latency is measured for every lane k and output row r: the cycle in which
 beat 16k of output row r is sampled at warped out, less the cycle in which
 beat 16k of input row r was transferred at raster in, less the cycles without
-a raster-in transfer between that transfer and the lane's trigger (real or
-virtual). With gap-free input this is the plain difference.
+a raster-in transfer between that transfer and the lane's trigger, or the
+transfer of beat 63 of the field's last row if that comes first. Virtual beats
+follow beat 63 without gaps, so idle cycles after it delay no row and are not
+subtracted. With gap-free input the latency is the plain difference.
 
 =====================================================  ======
 Stage                                                  Cycles
@@ -250,13 +258,20 @@ A mark word is {dy[15:0], dx[15:0]}, signed, in 1/16 pixel. A weight is a
 signed 16-bit number with 12 fraction bits. ``mark_last`` ends a set, and so
 does its 16th mark.
 
+Weight word 160 + i (i = 0 to 9) holds the scale of coefficient i: bits 3 to 0
+are the left shift s_x[i] for c_x[i] and bits 19 to 16 the left shift s_y[i]
+for c_y[i]. Least-squares weights for the v terms grow as the field gets
+shorter than 4,096 rows (a 1,024-row field with a 4 x 4 mark grid needs weights
+up to about 217 for v^3), so the host scales such a row of weights down by
+2^s to fit the format, and the fit scales the sum back up.
+
 The fit of set n starts once the set is complete, every earlier set has been
 fitted, and slot n mod 32 is free. For coefficient i (0 to 9) it forms
 
 .. code-block:: text
 
-   c_x[i] = sat32( sum over m < count of w_x[i][m] * dx[m] )
-   c_y[i] = sat32( sum over m < count of w_y[i][m] * dy[m] )
+   c_x[i] = sat32( (sum over m < count of w_x[i][m] * dx[m]) * 2^s_x[i] )
+   c_y[i] = sat32( (sum over m < count of w_y[i][m] * dy[m]) * 2^s_y[i] )
 
 in units of 2^-16 pixel, where sat32 saturates to the signed 32-bit range.
 Marks at or above the set's count contribute nothing, whatever the memory
@@ -266,8 +281,8 @@ ring position is free again once the fit has read it.
 
 Settings. Word 10 of a slot holds the field's row count N in bits 12 to 0.
 Words 11 to 15 are reserved: stored, broadcast and not used. A write to the
-low half of word 10 through the APB marks the slot's settings valid when N is
-from 14 to 4,096. Any other N sets the ``rows`` error flag and leaves the
+low half of word 10 through the APB, with all four byte strobes, marks the
+slot's settings valid when N is from 14 to 4,096. Any other N sets the ``rows`` error flag and leaves the
 settings invalid, so the field waits for a correct count. Write words 11 to
 15 first and word 10 last.
 
@@ -294,3 +309,169 @@ to produce against 64 to arrive, so the ingress must hold ``rin_ready`` low
 for half the cycles and the latency limit cannot be met. Above 4, the
 two-word window covers a group only under a flat gradient. Only 4 is built and
 tested.
+
+Floorplan
+---------
+
+The die is a rectangle of about 4:1. The four lanes stand in a row, west to
+east, and the top's logic and memories sit in a strip along the north edge
+above them. Raster in enters at the west edge and warped out leaves at the
+east edge, so both buses run the length of the die through the lanes.
+
+Sizes. The plan's first estimates, to be replaced by the measured figures of
+the first synthesis (see the runs table):
+
+==============================  =========================  ========================
+Item                            Lane                       Top
+==============================  =========================  ========================
+Cells (estimate)                17,000                     13,000
+Cell area (estimate)            450,000 um2                280,000 um2
+Memories                        4 x 702.83 x 136.97 um     416.64 x 118.78 um (2),
+                                = 385,067 um2              784.48 x 191.34 um (1)
+                                                           = 249,079 um2
+Area at 52% utilization         1.61 mm2                   1.02 mm2
+First outline                   1,400 x 1,150 um           strip 5,800 x 260 um
+==============================  =========================  ========================
+
+The die is 5,800 x 1,410 um: a 40 um margin at the west and east edges, four
+lanes of 1,400 um with three 40 um channels, and the strip above them. The
+strip's height is set by the coefficient memory (191.34 um) and its pin band.
+A full-width strip at 52% would be only 136 um tall, less than that memory, so
+the top cannot reach 52%. It comes to about 30%, which is reported as measured
+with this cause and never padded. The lanes set the die at 52%.
+
+Lane. The four banks stand in one column, 703 um wide and about 830 um tall,
+as two facing pairs. In each pair the upper bank is unmirrored (R0, pins down)
+and the lower one mirrored (MX, pins up), with a band of about 140 um between
+them for the write-data and read-data registers, the window and the pixel
+selectors. The even-row pair forms one band and the odd-row pair the other, so
+each band makes one row of the window and the vertical interpolation joins the
+two. Both ends of each band are open to logic: write data and addresses enter
+from the west, and read data leaves to the east toward the interpolators and
+the output row buffer. A 2 x 2 block of banks would leave only 24 um of the
+lane's width for the bands' wiring, about 100 tracks against at least 160
+wires, so it is not used. The row-coefficient unit and the evaluators sit near
+the north pins. The feedthrough corridor runs across the lane above the bank
+column, at the height of the west and east pins.
+
+Top. The three memories sit flush with the north edge, pins down, near the
+centre: the coefficient memory between lanes 1 and 2, with the mark and weight
+memories and the fit engine beside it, under the mark and APB pins. The
+ingress unit and the raster-in pins are in the north-west corner and drop to
+lane 0's west pins through the west margin. The egress port register and the
+warped-out pins are in the north-east corner, fed from lane 3 through the east
+margin. The 40 um channels hold only repeaters.
+
+Layers.
+
+=====================  ===================================  ==============================
+Layer                  Lane                                 Top
+=====================  ===================================  ==============================
+Metal1 to Metal4       signals (Metal4 blocked over banks)  signals
+Metal5                 signals, horizontal supply straps    signals
+TopMetal1              vertical supply straps and pins      signals outside the lanes
+TopMetal2              not used                             horizontal supply straps
+=====================  ===================================  ==============================
+
+Over a bank only Metal5 is free for signals, so the feedthrough buses run on
+Metal3 and Metal5 in the corridor above the bank column.
+
+Bus plan
+--------
+
+Every hop of the two long buses is one cycle: a station register, one lane
+width of buffered wire, a 40 um channel and the next station. No bus of a
+farther lane crosses a partition except through that partition's own
+feedthrough ports, which are identical in all four instances.
+
+=========================  ======================================  ================  ======
+Segment                    From, to                                Layers            Cycles
+=========================  ======================================  ================  ======
+Raster-in port register    rin pins (north-west) to the register   Metal3, Metal5    1
+West margin                port register to lane 0's w_rin pins    Metal3, Metal5    (same)
+Lane k ingress station     w_rin pins to the station at the west   Metal3, Metal5    1
+                           edge, then the corridor to e_rin pins
+Channel k to k+1           e_rin to w_rin, straight across 40 um   Metal3, Metal5    (same)
+Lane k egress station      w_wout pins across the corridor to      Metal3, Metal5    1
+                           the station at the east edge, which
+                           drives e_wout
+East margin                lane 3's e_wout to the port register    Metal3, Metal5    (same)
+Warped-out port register   register to wout pins (north-east)      Metal3, Metal5    1
+=========================  ======================================  ================  ======
+
+Raster in therefore takes 1 + (k + 1) cycles to reach lane k's station and
+warped out 4 - k + 1 cycles from lane k's station to the pins, five station
+cycles in all for every lane. Repeaters on the corridor are placed by the
+flow's buffering of the lane's own nets. The channel wires need none.
+
+Clocking
+--------
+
+======  =======  =================  ==================  =====================
+Clock   Port     func               shift               Domain
+======  =======  =================  ==================  =====================
+clk     clk      8.33 ns (120 MHz)  40 ns               core and four lanes
+apb_clk apb_clk  20 ns (50 MHz)     40 ns               APB half of the bridge
+======  =======  =================  ==================  =====================
+
+The two clocks are asynchronous in both modes. Timing is at
+slow_1p08V_125C with maximum RC and fast_1p32V_m40C with minimum RC, with 5%
+OCV derates, 250 ps of setup uncertainty and 50 ps of hold uncertainty.
+
+Insertion. The clk pin is at the centre of the north edge. A balanced trunk
+runs along the strip, splits at the channels between lanes 0 and 1 and between
+lanes 2 and 3, and ends at each lane's clk pin at the centre of its north
+edge. The trunk takes about 2.0 ns and a lane's tree about 2.6 ns at the slow
+corner. The rasterizer and the blanker driver clock their registers at about
+5 ns and exchange data with the warper system-synchronously, so every register
+of the block, the top's port registers included, is clocked at 4.6 to 5.0 ns
+at the slow corner, under the specification's limit of 5.1 ns to every flop
+and memory clock pin. A tree that gave the port registers 2.5 ns would take
+2.5 ns of raster in's 3.8 ns budget, and warped out would change before the
+blanker driver samples it. The memory clock pins are taken early from the tree
+to gain read margin. Registers on port paths are held within 0.3 ns of their
+clock's mean arrival at both corners, which also meets the specification's
+spread of 0.8 ns.
+
+Resets. rst_n (clk) and apb_rst_n (apb_clk) are asserted asynchronously and
+released through two-stage reset synchronizers. Every lane adds its own
+two-stage synchronizer, the same in all four, so the lanes leave reset two
+cycles after the top, and the top keeps its ports closed until then.
+
+Scan. Every flop is on a scan chain. Clock gates are sg13g2_slgcp_1 cells
+behind a wrapper, with the test enable driven by scan_en or test_mode. In
+test_mode every reset net is driven from its port through a multiplexer after
+its synchronizer. A lane has 2 chains and the top 3 (two on clk, one on
+apb_clk), 11 at the top's ports.
+
+Budgets
+-------
+
+Port budgets at the top count from the mean clock arrival at the port
+registers, with minimum delays of 0 ns, a sg13g2_buf_4 driver and a 20 fF
+load:
+
+==================  ===================  =====================
+Interface           Budget (func)        Clock
+==================  ===================  =====================
+Raster in           3.8 ns in and out    clk
+Warped out          4.2 ns out           clk
+Mark in             3.3 ns in and out    clk
+APB                 8.0 ns in and out    apb_clk
+Other ports         3.3 ns               clk
+Every port (shift)  10 ns in and out     40 ns clock
+==================  ===================  =====================
+
+Every lane port is registered inside the lane, except clk, rst_n, lane_index
+and scan. Hold on the hops between lanes is checked flat, with OCV on the trunk
+branches and lane trees that the two lanes don't share. Lanes 1 and 2 share
+only the root, so their hop has the least margin.
+
+Power
+-----
+
+The specification's static IR-drop limit of 3% per rail is shared between the
+levels, because their drops add: 1.5% in the lane and 1.5% in the top. The top
+is fed at points on TopMetal2 in a regular array, as the chip would feed it,
+never over whole straps. The lane's TopMetal1 straps carry its supply pins,
+which the top joins from TopMetal2.

@@ -1,0 +1,327 @@
+Design review
+=============
+
+The warper's plan was reviewed against the requirements before any design
+work began, in independent passes kept apart from its writing. Each pass
+hunted one kind of failure (ordinary operation, limits, errors and mode
+changes, and the budgets). It worked concrete cases through the plan step by
+step, recomputed the budgets, and kept only the faults that a failing case
+could show. The plan was then fixed. A second set of cases, raised against the
+plan afterwards, is listed as rows 13 to 16 with a note of whether each held.
+
+The specification (the *Madura-AW alignment warper: design plan* and the
+*Madura-AW interface*) was then reviewed the same way, and its findings are
+rows 17 to 26. The cases worked through it covered the widths of the fit, the
+row reduction and the column evaluation, the window clamps, the halo at stripe
+and field edges, the line-buffer slots across field boundaries with virtual
+rows, the 847-cycle latency table, admission and the pending set with
+back-to-back 14-row fields, the mark ring with 48 sets queued, the bridge
+under each reset alone, and the memory priorities. Cases that held are not
+listed.
+
+A serious finding breaks the function or a target. A moderate one leaves an
+outcome wrong or undecidable in a corner case, and a minor one is a false
+statement or a gap that a verifier would trip on. No testbench run or check
+exists yet, so every entry under *Covered by* is planned. When you change the
+architecture, the change is reviewed in the same way and its findings are
+added to this table.
+
+Findings
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 14 8 30 30 14
+
+   * - No.
+     - Finding
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - 1
+     - Stripe edges read as dose 0
+     - serious
+     - A shift of dx = +8/16 pixel over a solid dose-15 field gives dose 8 at
+       columns 255, 511 and 767 of every row, because pixel 256 belongs to the
+       next stripe. At dx = +3.25 pixels a dark line 3 pixels wide appears.
+     - Each lane stores one halo beat from either neighbour. A row is then 36
+       words, the buffer holds 28 rows in 252 of the 256 words of a bank, and
+       displacement is clamped to ±12 pixels in x.
+     - ``halo`` run (planned)
+   * - 2
+     - The next field's coefficient set reaches the lanes 12 rows early
+     - serious
+     - Field F+1's set is broadcast at its first beat, while every lane still
+       owes rows N-12 to N-1 of field F, which would be warped with F+1's
+       polynomial. With an 8-row field, F+2's broadcast replaces F+1's set
+       before any lane has used it.
+     - Each lane holds a pending and an active set and swaps them when it
+       starts output row 0. A field has at least 14 rows, and a shorter row
+       count is refused with an error flag.
+     - ``fields`` run, with back-to-back 14-row fields and a 13-row setting
+       (planned)
+   * - 3
+     - Coefficient slots are overwritten and the mark ring is never full
+     - serious
+     - With the mark sets of fields 0 to 32 sent before field 0's raster, set
+       32 is fitted into slot 0 and field 0 is warped with it. mark_ready never
+       falls.
+     - The fit starts a set only when its slot is free, and a slot is freed
+       when its broadcast ends. mark_ready falls when 16 sets wait.
+     - ``marks`` run, with 33 sets ahead of the raster (planned)
+   * - 4
+     - Latency breaks on any raster-in stall
+     - serious
+     - A 60-cycle wait for the next field's coefficients gives rows N-12 to
+       N-1 a latency of 907 cycles. A 2-cycle bubble between lanes 1 and 2 of
+       row r+12 gives 849 cycles in lanes 2 and 3, a spread of 2.
+     - The last 12 rows of a field run on the full-rate schedule, and latency
+       is measured less the cycles without a raster-in transfer. Row 17
+       corrects that measurement.
+     - ``stalls`` run, and the latency figures of the ``workload`` run
+       (planned)
+   * - 5
+     - An APB reset leaves an access in the core half of the bridge
+     - serious
+     - A write waits behind a fit and apb_rst_n pulses. The first read after
+       the reset raises req, the core completes the old write and acknowledges
+       it, and the read returns stale data.
+     - The core half drops a request whose req falls before it is granted.
+       After its reset the APB half raises no req until its synchronized ack
+       has been 0 for two apb_clk cycles. Row 20 adds the bound that this rule
+       needs.
+     - ``apb`` run (planned)
+   * - 6
+     - Reset synchronizers shift with the scan chains
+     - serious
+     - In shift, a 0 that reaches a synchronizer output or a lane's reset
+       flops clears every flop of that clock, and every chain loses its
+       contents.
+     - In test_mode each reset net is driven from its port through a
+       multiplexer placed after the synchronizers.
+     - ``make scan-sim``, with patterns that load 0 into those flops (planned)
+   * - 7
+     - A 2 x 2 block of banks closes off its band
+     - serious
+     - Two banks side by side leave 24 um of a 1,430 um lane. The band between
+       the bank rows reaches the logic only through these gaps, about 100
+       tracks on Metal2 and Metal4 against at least 160 wires, and global
+       route fails.
+     - The banks stand in one column as two facing pairs, with each band open
+       at both ends. The lane becomes about 1,400 x 1,150 um.
+     - The lane's first placement and global route, with its congestion map
+       in the runs/ record (planned)
+   * - 8
+     - Port registers have no absolute clock target
+     - serious
+     - On a 2.0 ns trunk the corner port registers are clocked near 2.5 ns,
+       while the neighbouring blocks clock at 5 ns. Raster in loses 2.5 ns of
+       its 3.8 ns, and warped out changes before the blanker driver samples
+       it.
+     - Every register of the block is clocked at 4.6 to 5.0 ns at the slow
+       corner.
+     - ``make flat-timing`` and sign-off's clocks check, on the first
+       clock-tree run (planned)
+   * - 9
+     - Three requesters on one single-port memory have no order
+     - moderate
+     - The fit writes the coefficient memory during a broadcast, and the mark
+       port writes while the fit reads a mark every cycle.
+     - The coefficient memory serves the fit, then the broadcast, then APB.
+       The mark memory serves the fit, then the mark port, then APB, and the
+       weight memory the fit, then APB. A waiting APB access holds apb_pready
+       low.
+     - ``apb`` and ``marks`` runs (planned)
+   * - 10
+     - The 0.8 ns spread of arrivals does not pass sign-off
+     - moderate
+     - Port registers spread over 0.8 ns can sit 0.63 ns from their mean,
+       where sign-off allows 0.3 ns (0.5 ns with macros).
+     - Registers on port paths are held within 0.3 ns of their clock's mean
+       arrival at both corners.
+     - Sign-off's clocks check (planned)
+   * - 11
+     - The top can't reach 52% utilization
+     - moderate
+     - A full-width strip at 52% is 136 um tall, less than the 191.34 um
+       coefficient memory.
+     - The memory sets the strip's height, and the lanes set the die at 52%.
+       The top's figure (about 30%) is reported as measured, with its cause,
+       and listed as a miss.
+     - ``scripts/check_floorplan.py`` at both levels (planned)
+   * - 12
+     - LANE_COLUMNS = 2 overruns the line buffer
+     - moderate
+     - A row takes 128 cycles to produce while the input completes one every
+       64, so row 28 overwrites a row that is still being read.
+     - At 2 the ingress holds rin_ready so that a row takes 256/LANE_COLUMNS
+       cycles. The specification states the trade.
+     - None, because only 4 is built.
+   * - 13
+     - A pause in a field's last row puts two lanes on the egress bus
+     - serious
+     - Held for the plan, whose last 12 rows ran on a free-running schedule.
+       A 48-cycle pause between beats 16 and 32 of row N-1 makes lane 0's next
+       row due in the cycle of lane 1's trigger, and both bursts meet.
+     - After beat 63 of the last row each lane counts virtual beats, one a
+       cycle, and triggers the last 12 rows from them. The next field's beats
+       can never run ahead of them.
+     - ``stalls`` run, with pauses in the last row and the testbench's check
+       that one lane drives each egress beat (planned)
+   * - 14
+     - An APB reset during a waiting write can write cleared data
+     - moderate
+     - Held for the plan, which let apb_rst_n clear the bridge's request
+       registers. The core still sees req for about two clk cycles and can
+       grant the write in that time with the cleared address, data and
+       strobes.
+     - Address, data, strobes and direction are held in apb_clk registers
+       without reset, loaded only when a new req is raised, so they are stable
+       until the core has seen req fall.
+     - ``apb`` run, and ``make xsim`` for the registers without reset
+       (planned)
+   * - 15
+     - A field with fewer than 16 marks is fitted with stale offsets
+     - serious
+     - Held for the plan, whose fit summed over all 16 marks. A 10-mark set
+       in a ring position that last held a 16-mark set is fitted with marks 10
+       to 15 of the older set, and an early set after power-up with unknown
+       memory contents.
+     - The mark count (1 to 16) is kept with each set, and marks at or above
+       it add nothing to the sums.
+     - ``marks`` run, with a short set over a full older one (planned)
+   * - 16
+     - The row count is not tied to its field
+     - serious
+     - Held for the plan, which named broadcast words 10 to 15 for settings
+       but stored them nowhere per field. With several fields queued, a row
+       count written for one field can be taken by another.
+     - The settings are words 10 to 15 of the field's slot. A field is
+       admitted only when its fit and its settings are both valid, both marks
+       clear when its broadcast ends, and a settings write to a valid slot is
+       refused.
+     - ``fields`` run (planned)
+   * - 17
+     - The latency measurement fails on virtual rows
+     - serious
+     - A 14-row field at full rate from cycle 0, with no input after it.
+       Lane 3's trigger for output row 13 is virtual beat 63 of row 25, at
+       cycle 1,663. The stated rule subtracts the 768 cycles from 896 to
+       1,663, none of which delays the row, and gives 79 cycles against 847
+       for row 1.
+     - Subtract only the cycles without a transfer up to the lane's trigger
+       or the field's last beat, whichever comes first. The interface should
+       say that the 847 cycles hold for the first beat of each lane's row.
+     - ``stalls`` and ``fields`` runs, with a pause before the next field
+       and an end of input (planned)
+   * - 18
+     - The weight format can't hold the least-squares weights
+     - serious
+     - A 1,024-row field with 16 marks on a 4 x 4 grid at 0, 1/3, 2/3 and 1
+       of its width and height. Because v = y/4096, the weights reach 216.6
+       for the v^3 term and 106.4 for v^2, against a largest weight of
+       8 - 2^-12. Every field under about 3,700 rows exceeds it.
+     - Give each coefficient and axis a left shift s from 0 to 15, held in
+       weight word 160 + i and applied to the sum before saturation. The
+       1,024-row case needs s = 5. A field too short for a cubic in y is
+       fitted with those weights at 0.
+     - ``marks`` run, with a 1,024-row field checked against the model
+       (planned)
+   * - 19
+     - An APB reset in mid-access has an undefined outcome
+     - moderate
+     - A weight write waits behind a fit, with apb_psel and apb_penable held,
+       when apb_rst_n falls for 40 ns. apb_pready goes to 1 with apb_pslverr
+       0, so the write completes without error during the reset, against the
+       rule that no port accepts a transfer while its logic is in reset. The
+       core still sees req for up to 3 clk cycles and grants the write if the
+       fit ends in them, so the word may or may not change.
+     - While apb_rst_n is low, drive apb_pready 1 with apb_pslverr 1. A write
+       waiting when the reset begins takes effect only if the core grants it
+       within 3 clk cycles, and the testbench accepts either value of that
+       word.
+     - ``apb`` run (planned)
+   * - 20
+     - A late ack can still complete the wrong access
+     - moderate
+     - apb_rst_n is low from 0.5 to 6 ns, apb_clk rises at 7, 27, 47 and
+       67 ns, and clk every 8.33 ns. The core still sees req at 16.7 ns and
+       grants a waiting coefficient read, whose ack is high from 41.7 to 50 ns.
+       The APB half leaves reset at 27 ns, reads its cleared ack synchronizer
+       as 0 at 27 and 47 ns, and raises req for the next read. The old ack
+       arrives at 67 ns, and the new read returns the old data.
+     - The core half raises ack only while its synchronized req is high. A
+       stale ack then ends within 4 clk cycles (33 ns) of req falling, before
+       the APB half can leave its reset and see two cycles of ack low.
+     - ``apb`` run, with short apb_rst_n pulses at several phases (planned)
+   * - 21
+     - The bridge's behaviour at the edges of a core reset is not stated
+     - moderate
+     - A coefficient write is granted and rst_n falls 3 ns later, before the
+       ack crosses. The access completes with apb_pslverr, but the word keeps
+       the new value, because the memories keep their contents. An access
+       that starts at the first apb_clk edge after rst_n rises can reach the
+       core before or after it leaves reset, and no outcome is given for it.
+     - The APB half keeps its own copy of the core reset, asserted by rst_n
+       and released two apb_clk edges after it rises, so it sees every pulse.
+       An access that begins while the copy is asserted, or waits when rst_n
+       falls, completes with apb_pslverr, and a memory write granted before
+       rst_n fell has taken effect. An access whose setup phase is on the
+       first apb_clk edge after rst_n rises is refused, one on the third or a
+       later edge is served, and one on the second edge can go either way.
+     - ``core_reset`` run (planned)
+   * - 22
+     - The window-clamp bound is misstated
+     - minor
+     - At x = 512 with dx_0 = 0 and dx_1 = -64 (4 pixels),
+       lx_1 = 8,208 - 64 - 8,192 = -48, clamped to 0, so column 513 samples
+       column 512 instead of 509. The statement that lx stays inside for
+       \|dx_j - dx_0\| up to 4 pixels is false.
+     - State the bound as -16j ≤ dx_j - dx_0 ≤ 113 - 16j (in 1/16 pixel),
+       which the stated gradient of at most 1 pixel a column meets.
+     - ``halo`` run, at the steepest allowed gradient (planned)
+   * - 23
+     - The last group's window reaches past the stored row
+     - minor
+     - In lane 1 or 2, x_0 = 256k + 252 with dx_0 = +192 gives wb = 32k + 33,
+       whose second word is local word 36. A row has words 0 to 35, and bank
+       [s mod 2][0] at 18(s >> 1) + 18 holds word 0 of slot s + 2. With
+       yb = r + 11 that is row r + 13's left halo, which a pause of about 17
+       cycles after the trigger brings to the write port in the same cycle.
+       No column uses the word (p ≤ 3), so only the rule that no read meets a
+       write fails.
+     - Clamp the local word base to 0 to 34. Only this case moves, lx then
+       stays within 128 to 176, and no dose changes.
+     - ``halo`` run, with dx = +12 pixels, pauses and the testbench's
+       collision check (planned)
+   * - 24
+     - The settings check ignores the strobes
+     - minor
+     - Word 16s + 10 holds 256. A write of 0x0000_1F0E with apb_pstrb = 0001
+       stores 270, a valid count, while bits 12 to 0 of the written data are
+       7,950. The interface doesn't say which of the two is checked.
+     - Check the stored word after the strobes, because that is what the
+       lanes receive.
+     - ``apb`` run (planned)
+   * - 25
+     - Some register outcomes are not stated
+     - minor
+     - With 16 sets queued and the oldest in its fit, STATUS[4:0] can read 16
+       or 15, and STATUS[17] has no stated condition. A write to STATUS or ID
+       has no stated outcome. A beat with a wrong rin_sof in the cycle in which
+       a write of 1 clears ERROR.sof leaves the flag either way.
+     - A set counts as waiting until the fit's last read of it. STATUS[17] is
+       1 while rin_ready is held low at a field boundary for lack of a valid
+       fit or valid settings. A write to a read-only register completes with
+       apb_pslverr and has no effect. A flag set and cleared in the same cycle
+       stays set.
+     - ``apb`` and ``marks`` runs (planned)
+   * - 26
+     - A core reset can cut a row
+     - minor
+     - rst_n falls after lane 2 has sent 5 beats of its 16-beat burst. Those
+       beats have left, so the statement that no partial row is sent is false.
+     - State that the row in flight is cut at the reset, and that no beat of
+       it or of an earlier row is sent after the reset ends.
+     - ``core_reset`` run (planned)
