@@ -118,6 +118,9 @@ Address        Name                  Access  Contents
 0x000C         SLOT_FIT              RO      fit valid, one bit a slot
 0x0010         SLOT_SETTINGS         RO      settings valid, one bit a slot
 0x0014         FIELD_COUNT           RO      fields admitted since the core reset
+0x0040-0x0064  SCALE_0 to SCALE_9    RW      SCALE_i at 0x0040 + 4i: [3:0] left shift
+                                             of c_x[i], [19:16] left shift of c_y[i];
+                                             other bits read 0. Reset to 0.
 0x0400-0x07FC  mark memory           RW      256 words, word n at 0x0400 + 4n
 0x0800-0x0BFC  weight memory         RW      256 words, word n at 0x0800 + 4n
 0x1000-0x1FFC  coefficient memory    RW      512 words of 64 bits: the low half of
@@ -202,9 +205,14 @@ apb_rst_n low             The APB half of the bridge returns to idle at once, an
                           before it is granted. A write that was waiting when the
                           reset began takes effect in full if the core grants it
                           within three clk cycles, and has no effect otherwise.
-apb_rst_n high again      The APB half raises no req until its synchronized ack has
-                          been 0 for two apb_clk cycles, so the first access after
-                          the reset is served normally and no earlier one completes.
+apb_rst_n high again      The APB half leaves reset through its own two-stage
+                          synchronizer. An access whose setup phase is on the first
+                          or second apb_clk edge after apb_rst_n rises is refused
+                          (apb_pslverr, no effect), one on the third edge can go
+                          either way, and one on the fourth or a later edge is
+                          served. The APB half also raises no req until its
+                          synchronized ack has been 0 for two apb_clk cycles, so no
+                          access from before the reset completes after it.
 ========================  =============================================================
 
 The bridge holds the address, data, strobes and direction of a request in

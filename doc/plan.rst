@@ -258,9 +258,11 @@ A mark word is {dy[15:0], dx[15:0]}, signed, in 1/16 pixel. A weight is a
 signed 16-bit number with 12 fraction bits. ``mark_last`` ends a set, and so
 does its 16th mark.
 
-Weight word 160 + i (i = 0 to 9) holds the scale of coefficient i: bits 3 to 0
+Register SCALE_i (i = 0 to 9) holds the scale of coefficient i: bits 3 to 0
 are the left shift s_x[i] for c_x[i] and bits 19 to 16 the left shift s_y[i]
-for c_y[i]. Least-squares weights for the v terms grow as the field gets
+for c_y[i]. The shifts sit in registers rather than in the weight memory, so
+that the fit still reads one weight word a cycle for 160 cycles.
+Least-squares weights for the v terms grow as the field gets
 shorter than 4,096 rows (a 1,024-row field with a 4 x 4 mark grid needs weights
 up to about 217 for v^3), so the host scales such a row of weights down by
 2^s to fit the format, and the fit scales the sum back up.

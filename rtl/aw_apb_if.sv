@@ -2,8 +2,8 @@
 module aw_apb_if (
   input  logic        apb_clk,
   input  logic        apb_rst_n,
-  input  logic        test_enable,
   input  logic        core_rst_n,
+  input  logic        test_enable,
   input  logic        apb_psel,
   input  logic        apb_penable,
   input  logic        apb_pwrite,
@@ -23,14 +23,14 @@ module aw_apb_if (
   input  logic        response_error
 );
 
+  logic       request_rst_n;
   logic       acknowledge_seen;
-  logic       core_running;
   logic [2:0] settle_count;
   logic       settled;
   logic       setup;
-  logic       waiting;
-  logic [2:0] core_wait;
+  logic       misaligned;
   logic       pending;
+  logic       active;
   logic       releasing;
   logic       start;
   logic       refuse;
@@ -44,13 +44,6 @@ module aw_apb_if (
     .rst_n (apb_rst_n),
     .d     (acknowledge),
     .q     (acknowledge_seen)
-  );
-
-  aw_sync u_core_reset_sync (
-    .clk   (apb_clk),
-    .rst_n (apb_rst_n),
-    .d     (core_rst_n),
-    .q     (core_running)
   );
 
   // After a reset, wait for the synchronizer to fill and then for two
@@ -72,65 +65,66 @@ module aw_apb_if (
     end
   end
 
-  // decide the fate of a transfer from its setup phase on
+  // Decide a transfer one edge after its setup phase, when the copy of
+  // the core reset has had that edge to release.
   assign setup = apb_psel & ~apb_penable;
-  assign waiting = (setup | pending) & ~request & ~releasing & settled;
-  assign start = waiting & core_running;
-  assign refuse = waiting & ~core_running & (core_wait == 3'd4);
-  assign complete = request & acknowledge_seen;
-  assign abort = request & ~acknowledge_seen & ~core_running;
-
-  // Give a core that has just left reset a few cycles to be seen through
-  // its synchronizer before refusing, so the first access after rst_n
-  // rises is served.
-  always_ff @(posedge apb_clk or negedge apb_rst_n) begin
-    if (!apb_rst_n) begin
-      core_wait <= '0;
-    end else if (waiting && !core_running && core_wait != 3'd4) begin
-      core_wait <= core_wait + 3'd1;
-    end else if (!waiting) begin
-      core_wait <= '0;
-    end
-  end
+  assign misaligned = (apb_paddr[1:0] != 2'd0);
+  assign refuse = pending & (~core_rst_n | misaligned);
+  assign start = pending & ~refuse & ~releasing & settled;
+  assign complete = active & core_rst_n & acknowledge_seen;
+  assign abort = active & ~core_rst_n;
 
   always_ff @(posedge apb_clk or negedge apb_rst_n) begin
     if (!apb_rst_n) begin
       pending <= 1'b0;
-      request <= 1'b0;
+      active <= 1'b0;
       releasing <= 1'b0;
       apb_pready <= 1'b1;
-      apb_pslverr <= 1'b0;
+      apb_pslverr <= 1'b1;
     end else begin
       if (setup) begin
+        pending <= 1'b1;
         apb_pready <= 1'b0;
         apb_pslverr <= 1'b0;
       end
 
-      if (start) begin
-        pending <= 1'b0;
-        request <= 1'b1;
-      end else if (refuse) begin
+      if (refuse) begin
         pending <= 1'b0;
         apb_pready <= 1'b1;
         apb_pslverr <= 1'b1;
-      end else if (setup) begin
-        pending <= 1'b1;
+      end else if (start) begin
+        pending <= 1'b0;
+        active <= 1'b1;
       end
 
-      // return to zero after the core has answered or gone into reset
-      if (complete) begin
-        request <= 1'b0;
+      // finish after the core has answered or gone into reset
+      if (abort) begin
+        active <= 1'b0;
+        releasing <= 1'b1;
+        apb_pready <= 1'b1;
+        apb_pslverr <= 1'b1;
+      end else if (complete) begin
+        active <= 1'b0;
         releasing <= 1'b1;
         apb_pready <= 1'b1;
         apb_pslverr <= response_error;
-      end else if (abort) begin
-        request <= 1'b0;
-        releasing <= 1'b1;
-        apb_pready <= 1'b1;
-        apb_pslverr <= 1'b1;
       end else if (releasing && !acknowledge_seen) begin
         releasing <= 1'b0;
       end
+    end
+  end
+
+  // Clear req at once with the core reset, so that a core that leaves a
+  // short reset before this half has seen it never serves the old request.
+  assign request_rst_n = apb_rst_n & core_rst_n;
+
+  always_ff @(posedge apb_clk or negedge request_rst_n) begin
+    if (!request_rst_n) begin
+      request <= 1'b0;
+    end else if (start) begin
+      request <= 1'b1;
+    end else if (complete) begin
+      request <= 1'b0;
     end
   end
 

@@ -7,6 +7,7 @@ module aw_mac (
   input  logic        in_last,
   input  logic [15:0] weight,
   input  logic [15:0] offset,
+  input  logic [3:0]  shift,
   output logic        result_valid,
   output logic [31:0] result
 );
@@ -35,6 +36,7 @@ module aw_mac (
   logic [17:0]        sum_high;
   logic [17:0]        sum_low_final;
   logic signed [35:0] sum;
+  logic signed [50:0] scaled;
 
   // pass the term's position down the pipeline
   always_ff @(posedge clk or negedge rst_n) begin
@@ -102,14 +104,16 @@ module aw_mac (
 
   assign sum = {sum_high, sum_low_final};
 
-  // saturate to 32 bits
+  // scale the exact sum, then saturate to 32 bits
+  assign scaled = 51'(sum) <<< shift;
+
   always_comb begin
-    if (sum > 36'sh0_7fff_ffff) begin
+    if (scaled > 51'sh7fff_ffff) begin
       result = 32'h7fff_ffff;
-    end else if (sum < -36'sh0_8000_0000) begin
+    end else if (scaled < -51'sh8000_0000) begin
       result = 32'h8000_0000;
     end else begin
-      result = sum[31:0];
+      result = scaled[31:0];
     end
   end
 

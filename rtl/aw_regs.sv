@@ -54,6 +54,7 @@ module aw_regs
   logic          is_coef;
   logic [7:0]    register_index;
   logic          register_listed;
+  logic          register_read_only;
   logic [31:0]   register_value;
   logic [31:0]   strobe_mask;
   logic [8:0]    coef_word;
@@ -61,6 +62,7 @@ module aw_regs
   logic          settings_word;
   logic          settings_locked;
   logic          rows_word;
+  logic          rows_partial;
   logic [12:0]   rows;
   logic          rows_allowed;
   logic          memory_request;
@@ -88,6 +90,7 @@ module aw_regs
   assign is_coef = request_address[12];
   assign register_index = request_address[9:2];
   assign register_listed = is_register & (register_index <= 8'd5);
+  assign register_read_only = (register_index[2:0] != 3'd2);
   assign coef_word = request_address[11:3];
   assign coef_high = request_address[2];
 
@@ -95,8 +98,9 @@ module aw_regs
   assign settings_word = is_coef & (coef_word[3:0] >= 4'(SETTINGS_INDEX));
   assign settings_locked = settings_word & request_write & slot_settings[coef_word[8:4]];
   assign rows_word = is_coef & ~coef_high & (coef_word[3:0] == 4'(SETTINGS_INDEX));
+  assign rows_partial = rows_word & request_write & (request_strobe != 4'b1111);
   assign rows = request_write_data[12:0];
-  assign rows_allowed = (rows >= 13'(MIN_ROWS)) & (rows <= 13'(MAX_ROWS)) & (request_strobe[1:0] == 2'b11);
+  assign rows_allowed = (rows >= 13'(MIN_ROWS)) & (rows <= 13'(MAX_ROWS));
 
   // register read values
   always_comb begin
@@ -126,7 +130,8 @@ module aw_regs
 
   assign memory_write_mask = (is_coef & coef_high) ? {strobe_mask, 32'd0} : {32'd0, strobe_mask};
 
-  // answer decoded requests and reads
+  // Answer only while req is seen high, so that a request abandoned by an
+  // APB reset is never acknowledged to the next one.
   always_comb begin
     answer_now = 1'b0;
     answer_error = 1'b0;
@@ -134,10 +139,13 @@ module aw_regs
     case (bridge_state)
       IDLE: begin
         if (request_seen) begin
-          if (register_listed) begin
+          if (register_listed && request_write && register_read_only) begin
+            answer_now = 1'b1;
+            answer_error = 1'b1;
+          end else if (register_listed) begin
             answer_now = 1'b1;
             answer_data = register_value;
-          end else if (!(is_mark || is_weight || is_coef) || settings_locked) begin
+          end else if (!(is_mark || is_weight || is_coef) || settings_locked || rows_partial) begin
             answer_now = 1'b1;
             answer_error = 1'b1;
           end
@@ -147,7 +155,7 @@ module aw_regs
         answer_now = grant & request_write;
       end
       READ_LOADED: begin
-        answer_now = 1'b1;
+        answer_now = request_seen;
         if (is_mark) begin
           answer_data = mark_read_q;
         end else if (is_weight) begin
@@ -168,11 +176,9 @@ module aw_regs
     if (!rst_n) begin
       bridge_state <= IDLE;
       acknowledge <= 1'b0;
-      response_error <= 1'b0;
     end else begin
       if (answer_now) begin
         acknowledge <= 1'b1;
-        response_error <= answer_error;
       end
       case (bridge_state)
         IDLE: begin
@@ -192,10 +198,18 @@ module aw_regs
           end
         end
         READ_ISSUED: begin
-          bridge_state <= READ_LOADED;
+          if (!request_seen) begin
+            bridge_state <= IDLE;
+          end else begin
+            bridge_state <= READ_LOADED;
+          end
         end
         READ_LOADED: begin
-          bridge_state <= ANSWER;
+          if (!request_seen) begin
+            bridge_state <= IDLE;
+          end else begin
+            bridge_state <= ANSWER;
+          end
         end
         ANSWER: begin
           if (!request_seen) begin
@@ -217,12 +231,11 @@ module aw_regs
     .gated_clk   (answer_clock)
   );
 
-  always_ff @(posedge answer_clock or negedge rst_n) begin
-    if (!rst_n) begin
-      response_read_data <= '0;
-    end else begin
-      response_read_data <= answer_data;
-    end
+  // Keep the answer through a core reset, because the APB half can still
+  // take it while the acknowledge passes its synchronizer.
+  always_ff @(posedge answer_clock) begin
+    response_read_data <= answer_data;
+    response_error <= answer_error;
   end
 
   // check a row count when its write is granted

@@ -31,7 +31,8 @@ module aw_top (
 );
 
   logic        core_rst_n;
-  logic        apb_core_rst_n;
+  logic        apb_sync_rst_n;
+  logic        core_copy_rst_n;
   logic        test_enable;
   logic [1:0]  release_count;
   logic        lanes_running;
@@ -136,7 +137,16 @@ module aw_top (
     .clk        (apb_clk),
     .rst_n      (apb_rst_n),
     .test_mode  (test_mode),
-    .rst_sync_n (apb_core_rst_n)
+    .rst_sync_n (apb_sync_rst_n)
+  );
+
+  // Give the APB half its own copy of the core reset, taken from the port
+  // so that it also catches a pulse shorter than an apb_clk cycle.
+  aw_reset_sync u_apb_core_reset (
+    .clk        (apb_clk),
+    .rst_n      (rst_n),
+    .test_mode  (test_mode),
+    .rst_sync_n (core_copy_rst_n)
   );
 
   assign test_enable = scan_en | test_mode;
@@ -367,9 +377,9 @@ module aw_top (
   // APB bridge and registers
   aw_apb_if u_apb_if (
     .apb_clk            (apb_clk),
-    .apb_rst_n          (apb_core_rst_n),
+    .apb_rst_n          (apb_sync_rst_n),
+    .core_rst_n         (core_copy_rst_n),
     .test_enable        (test_enable),
-    .core_rst_n         (core_rst_n),
     .apb_psel           (apb_psel),
     .apb_penable        (apb_penable),
     .apb_pwrite         (apb_pwrite),
