@@ -123,9 +123,10 @@ window of two rows by 16 pixels, placed by the group's first column (j = 0):
                                               window columns 8wb to 8wb+15
 
 where k = floor(4g / 256) is the group's lane. The limit keeps the window
-inside the 36 words that lane k stores of a row (plan, Line buffer). It never
-changes a dose, because every column that a window of base 32k + 33 could
-reach also lies inside the window of base 32k + 32.
+inside the 36 words that lane k stores of a row (see Line buffer). Within the
+gradient condition below it never changes a dose, because every column that a
+window of base 32k + 33 could reach then also lies inside the window of base
+32k + 32. Beyond it the two bases clamp a column differently.
 
 Each column j of the group (0 to 3) is clamped into the window:
 
@@ -162,7 +163,8 @@ window. lx stays inside for every position of the first column when
 1/16 pixel across a group, the clamp moves a column's row fraction by at most
 1/16 pixel. A polynomial with dx and dy
 gradients of at most 1/48 pixel a column in y and 1 pixel a column in x is
-therefore warped to within 1/16 pixel of the unclamped sample.
+therefore warped to within 1/16 pixel of the unclamped sample, plus the
+three row-reduction floors of at most 2^-16 pixel each.
 
 Line buffer
 -----------

@@ -8,14 +8,35 @@ Import it as a library (``fit``, ``row_cubic``, ``displacement``,
 
   python3 model/aw_model.py --selftest [--fault NAME]
   python3 model/aw_model.py check tests/cases/CASE
+  python3 model/aw_model.py faults tests/cases/CASE
   python3 model/aw_model.py trace tests/cases/CASE FIELD ROW COLUMN
 
 ``--selftest`` compares the model with a floating-point evaluation of the
-polynomial and the bilinear sample and exits with 1 on a mismatch. ``--fault``
-deliberately breaks one step (rounding, floor, mask, window) so that you can
-see the self-test fail. ``check`` recomputes a case folder's coefficients and
-warped beats from its inputs. ``trace`` prints every intermediate value of
-one output pixel.
+polynomial and the bilinear sample, with integer dot products for the fit and
+with hand-worked values, and exits with 1 on a mismatch. It also compares the
+window with and without the word-base limit over random polynomials. ``--fault``
+deliberately breaks one step so that you can see the self-test fail:
+
+==========  ==========================================================
+Fault       Broken step
+==========  ==========================================================
+rounding    dose taken without the +128 rounding
+floor       column evaluation rounds toward zero
+mask        fit reads all 16 marks whatever the count
+window      every column places its own window
+shift       fit ignores the scale shifts (SCALE registers, case word 160 + i)
+limit       word base without the limit of 32k + 32
+wrap        fit wraps to 32 bits instead of saturating
+row_floor   row reduction rounds toward zero
+lx_clamp    lx is not clamped into the window
+ly_clamp    ly is not clamped into the window
+==========  ==========================================================
+
+``check`` recomputes a case folder's coefficients and warped beats from its
+inputs and checks the file contract. ``faults`` counts, for every fault, the
+coefficient sets and warped beats of a case that would differ, so that you
+can see what the case covers. ``trace`` prints every intermediate value of one
+output pixel.
 """
 
 import argparse
@@ -25,6 +46,7 @@ import sys
 import numpy as np
 
 ROW_PIXELS = 1024
+LANE_PIXELS = 256
 ROW_BEATS = 64
 BEAT_PIXELS = 16
 GROUP_COLUMNS = 4
@@ -33,6 +55,9 @@ MIN_ROWS = 14
 MAX_ROWS = 4096
 TERMS = 10
 MARKS = 16
+SCALE_WORD = 160
+FAULTS = ["rounding", "floor", "mask", "window", "shift", "limit", "wrap",
+          "row_floor", "lx_clamp", "ly_clamp"]
 
 # Steps broken on purpose by --fault
 faults = set()
@@ -51,7 +76,27 @@ def clamp(value, low, high):
     return max(low, min(high, value))
 
 
+def floor_shift(value, bits):
+    if "row_floor" in faults and value < 0:
+        return -((-value) >> bits)
+    return value >> bits
+
+
 # Fit
+
+def scale_shifts(weights, term):
+    """Return (s_x, s_y) of a term from its scale word."""
+    if "shift" in faults:
+        return 0, 0
+    word = weights[SCALE_WORD + term]
+    return word & 15, (word >> 16) & 15
+
+
+def limit32(value):
+    if "wrap" in faults:
+        return signed(value, 32)
+    return sat32(value)
+
 
 def fit(weights, marks, count):
     """Return (c_x, c_y), ten signed coefficients each, in 2^-16 pixel."""
@@ -66,8 +111,9 @@ def fit(weights, marks, count):
             weight = weights[16 * term + mark]
             sum_x += signed(weight, 16) * signed(marks[mark], 16)
             sum_y += signed(weight >> 16, 16) * signed(marks[mark] >> 16, 16)
-        c_x.append(sat32(sum_x))
-        c_y.append(sat32(sum_y))
+        shift_x, shift_y = scale_shifts(weights, term)
+        c_x.append(limit32(sum_x << shift_x))
+        c_y.append(limit32(sum_y << shift_y))
     return c_x, c_y
 
 
@@ -75,9 +121,9 @@ def fit(weights, marks, count):
 
 def row_cubic(c, y):
     """Reduce ten coefficients to (b0, b1, b2, b3) for row y."""
-    b0 = (c[0] * 2**36 + c[2] * 2**24 * y + c[5] * 2**12 * y**2 + c[9] * y**3) >> 36
-    b1 = (c[1] * 2**24 + c[4] * 2**12 * y + c[8] * y**2) >> 24
-    b2 = (c[3] * 2**12 + c[7] * y) >> 12
+    b0 = floor_shift(c[0] * 2**36 + c[2] * 2**24 * y + c[5] * 2**12 * y**2 + c[9] * y**3, 36)
+    b1 = floor_shift(c[1] * 2**24 + c[4] * 2**12 * y + c[8] * y**2, 24)
+    b2 = floor_shift(c[3] * 2**12 + c[7] * y, 12)
     b3 = c[6]
     return b0, b1, b2, b3
 
@@ -114,15 +160,23 @@ def source_pixel(field, row, column):
 
 # Window and interpolation
 
-def group_window(sx_first, sy_first):
+def group_window(sx_first, sy_first, first_column, limit=True):
     """Return (yb, wb) of a group from its first column's source position."""
-    return sy_first >> 4, sx_first >> 7
+    lane = first_column // LANE_PIXELS
+    word_base = sx_first >> 7
+    if limit:
+        word_base = min(word_base, 32 * lane + 32)
+    return sy_first >> 4, word_base
 
 
 def column_sample(field, sx, sy, yb, wb):
     """Return the dose and the intermediate values of one output column."""
-    ly = clamp(sy - 16 * yb, 0, 16)
-    lx = clamp(sx - 128 * wb, 0, 240)
+    ly = sy - 16 * yb
+    lx = sx - 128 * wb
+    if "ly_clamp" not in faults:
+        ly = clamp(ly, 0, 16)
+    if "lx_clamp" not in faults:
+        lx = clamp(lx, 0, 240)
     fy = ly
     p = lx >> 4
     fx = lx & 15
@@ -143,20 +197,28 @@ def column_sample(field, sx, sy, yb, wb):
     return dose, detail
 
 
+def group_doses(field, dx, dy, y, first, limit=None):
+    """Return the doses of the group of four columns from column `first`."""
+    if limit is None:
+        limit = "limit" not in faults
+    window = group_window(16 * first + dx[first], 16 * y + dy[first], first, limit)
+    doses = []
+    for x in range(first, first + GROUP_COLUMNS):
+        sx = 16 * x + dx[x]
+        sy = 16 * y + dy[x]
+        if "window" in faults:
+            window = group_window(sx, sy, first, limit)
+        doses.append(column_sample(field, sx, sy, *window)[0])
+    return doses
+
+
 def warp_row(field, c_x, c_y, y):
     """Return the 1,024 doses of output row y."""
     dx = row_displacements(c_x, y)
     dy = row_displacements(c_y, y)
     doses = []
     for first in range(0, ROW_PIXELS, GROUP_COLUMNS):
-        yb, wb = group_window(16 * first + dx[first], 16 * y + dy[first])
-        for x in range(first, first + GROUP_COLUMNS):
-            sx = 16 * x + dx[x]
-            sy = 16 * y + dy[x]
-            if "window" in faults:
-                yb, wb = group_window(sx, sy)
-            dose, _ = column_sample(field, sx, sy, yb, wb)
-            doses.append(dose)
+        doses.extend(group_doses(field, dx, dy, y, first))
     return doses
 
 
@@ -295,25 +357,37 @@ def random_polynomial(rng, dx_gradient, dy_gradient, amplitude=14.0, offset=6.0)
 
 
 def selftest_fit(rng):
+    """Count mismatches against numpy dot products, and saturated coefficients."""
     mismatches = 0
+    saturated = 0
     for trial in range(300):
-        weights = [int(word) for word in rng.integers(0, 1 << 32, 256, dtype=np.uint64)]
-        marks = [int(word) for word in rng.integers(0, 1 << 32, MARKS, dtype=np.uint64)]
+        weight_bits, mark_bits = [(16, 16), (12, 10), (16, 6)][trial % 3]
+        weights = random_words(rng, 256, weight_bits)
+        marks = random_words(rng, MARKS, mark_bits)
         count = int(rng.integers(1, MARKS + 1))
         c_x, c_y = fit(weights, marks, count)
-        table = np.array(weights[:160], dtype=np.int64).reshape(TERMS, MARKS)
-        w_x = ((table & 0xffff) ^ 0x8000) - 0x8000
-        w_y = (((table >> 16) & 0xffff) ^ 0x8000) - 0x8000
+        table = np.array(weights[:SCALE_WORD], dtype=np.int64).reshape(TERMS, MARKS)
+        scales = np.array(weights[SCALE_WORD:SCALE_WORD + TERMS], dtype=np.int64)
         offsets = np.array(marks, dtype=np.int64)
-        d_x = ((offsets & 0xffff) ^ 0x8000) - 0x8000
-        d_y = (((offsets >> 16) & 0xffff) ^ 0x8000) - 0x8000
-        d_x[count:] = 0
-        d_y[count:] = 0
+        d_x = np.where(np.arange(MARKS) < count, halfword(offsets, 0), 0)
+        d_y = np.where(np.arange(MARKS) < count, halfword(offsets, 16), 0)
         limit = (-(1 << 31), (1 << 31) - 1)
-        expect_x = np.clip(w_x @ d_x, *limit)
-        expect_y = np.clip(w_y @ d_y, *limit)
+        expect_x = np.clip((halfword(table, 0) @ d_x) << (scales & 15), *limit)
+        expect_y = np.clip((halfword(table, 16) @ d_y) << ((scales >> 16) & 15), *limit)
         mismatches += int(np.sum(expect_x != np.array(c_x)) + np.sum(expect_y != np.array(c_y)))
-    return mismatches
+        saturated += int(np.sum(np.isin(np.concatenate([expect_x, expect_y]), limit)))
+    return mismatches, saturated
+
+
+def random_words(rng, count, bits):
+    """Words of two signed halves, each of `bits` significant bits."""
+    low = rng.integers(-(1 << (bits - 1)), 1 << (bits - 1), count)
+    high = rng.integers(-(1 << (bits - 1)), 1 << (bits - 1), count)
+    return [((int(h) & 0xffff) << 16) | (int(l) & 0xffff) for l, h in zip(low, high)]
+
+
+def halfword(words, shift):
+    return (((words >> shift) & 0xffff) ^ 0x8000) - 0x8000
 
 
 def selftest_forward_differences(rng):
@@ -382,8 +456,9 @@ def selftest_sample(rng, polynomial, fields, kind=None, rows=16):
         sx = x + float_displacement(c_x, x, y)
         sy = y + float_displacement(c_y, x, y)
 
-        # floors place the sample up to 1/16 below, the row clamp 1/16 either way
-        epsilon = 1e-9
+        # Floors place the sample up to 1/16 below and the row clamp 1/16 either way. The
+        # row-reduction floors of b0, b1 and b2 can take up to 3 x 2^-16 pixel more.
+        epsilon = 3 / 65536 + 1e-9
         x_range = (sx - 1 / 16 - epsilon, sx + epsilon)
         y_range = (sy - 2 / 16 - epsilon, sy + 1 / 16 + epsilon)
         low, high = float_envelope(padded, margin, x_range, y_range)
@@ -394,22 +469,93 @@ def selftest_sample(rng, polynomial, fields, kind=None, rows=16):
 
 
 def selftest_examples():
-    """Count wrong results among hand-worked pixels."""
+    """Count wrong results among hand-worked values."""
     solid = [[15] * ROW_PIXELS for _ in range(2)]
     ramp = [[x % 16 for x in range(ROW_PIXELS)] for _ in range(2)]
+    step = [[15] * 264 + [0] * (ROW_PIXELS - 264) for _ in range(2)]
     half = 8 * 4096
+
+    # dx falls 1.5 pixels a column from +12 at column 252, so the limit moves the window
+    falling = [390 * 65536, -1536 * 65536] + [0] * 8
+
+    # scale word with junk outside its two fields, and one sum past each end of the range
+    weights = [0] * 256
+    weights[0] = (2 << 16) | 3
+    weights[16] = 0x7fff7fff
+    weights[SCALE_WORD] = 0xabc41235
+    weights[SCALE_WORD + 1] = 0x000f000f
+    marks = [((-7 & 0xffff) << 16) | 11] + [0x12345678] * 15
+    c_x, c_y = fit(weights, marks, 1)
+
     examples = [
         (warp_row(solid, [half] + [0] * 9, [0] * 10, 0)[255], 15),
         (warp_row(solid, [half] + [0] * 9, [0] * 10, 0)[1023], 8),
         (warp_row(solid, [-half] + [0] * 9, [0] * 10, 0)[0], 8),
         (warp_row(ramp, [half] + [0] * 9, [0] * 10, 0)[3], 4),
         (warp_row(solid, [0] * 10, [-half] + [0] * 9, 0)[500], 8),
+        (warp_row(step, falling, [0] * 10, 0)[253], 8),
         (column_sample(ramp, 16 * 20, 0, 0, 0)[0], 15),
         (column_sample(ramp, 600, 0, 0, 5)[0], 8),
+        (column_sample(ramp, 100, 0, 0, 1)[0], 8),
+        (column_sample(ramp, 250, 0, 0, 0)[0], 15),
         (column_sample(ramp, 16 * 5 + 8, 20, 0, 0)[1]["fy"], 16),
         (column_sample(ramp, 16 * 5 + 8, -3, 0, 0)[1]["fy"], 0),
+        (row_cubic([-1, -1, -1, -1, -1, 0, 0, -1, 0, 0], 1), (-2, -2, -2, 0)),
+        ((c_x[0], c_y[0]), (3 * 11 * 32, 2 * -7 * 16)),
+        ((c_x[1], c_y[1]), ((1 << 31) - 1, -(1 << 31))),
     ]
     return sum(result != expected for result, expected in examples), len(examples)
+
+
+def selftest_word_limit(rng, slopes, trials):
+    """Compare the lanes' last groups with and without the word-base limit.
+
+    Half of the trials take a random cubic whose dx gradient stays within the
+    steepest slope of `slopes` (pixels a column) and look at all four lanes.
+    The other half start dx at +12 pixels or more on the first column of one
+    lane's last group and let it fall at a random slope from `slopes`.
+    Returns the doses that the limit changes, the groups where it acts and
+    the first changed group.
+    """
+    rows = 40
+    source = rng.integers(0, 16, (rows, ROW_PIXELS)).tolist()
+    changed = 0
+    active = 0
+    example = None
+    for trial in range(trials):
+        if trial % 2:
+            c_x, _ = random_polynomial(rng, -slopes[0], 0.0, amplitude=2000.0, offset=16.0)
+            _, c_y = random_polynomial(rng, 0.0, 0.95 / 48, amplitude=2.0, offset=2.0)
+            lanes = range(4)
+        else:
+            lane = int(rng.integers(0, 4))
+            first = LANE_PIXELS * lane + LANE_PIXELS - GROUP_COLUMNS
+            slope = slopes[0] if trial % 8 == 0 else rng.uniform(*slopes)
+            level = 12.0 + rng.uniform(0.0, 3.0 * abs(slope))
+            curve = rng.uniform(-0.002, 0.002) if slopes[0] < -1.0 else 0.0
+            c_x = [int(round(65536 * value)) for value in
+                   (level - slope * first + curve * first**2,
+                    1024 * (slope - 2 * curve * first), 0.0, 1024**2 * curve)] + [0] * 6
+            _, c_y = random_polynomial(rng, 0.95, 0.95 / 48, amplitude=2.0, offset=2.0)
+            lanes = [lane]
+        y = int(rng.integers(12, rows - 12))
+        b_x = row_cubic(c_x, y)
+        b_y = row_cubic(c_y, y)
+        for lane in lanes:
+            first = LANE_PIXELS * lane + LANE_PIXELS - GROUP_COLUMNS
+            columns = range(first, first + GROUP_COLUMNS)
+            dx = {x: displacement(b_x, x) for x in columns}
+            dy = {x: displacement(b_y, x) for x in columns}
+            active += (16 * first + dx[first]) >> 7 > 32 * lane + 32
+            limited = group_doses(source, dx, dy, y, first, limit=True)
+            free = group_doses(source, dx, dy, y, first, limit=False)
+            wrong = sum(a != b for a, b in zip(limited, free))
+            changed += wrong
+            if wrong and example is None:
+                example = (f"c_x {c_x}, row {y}, columns {first} to {first + 3}: "
+                           f"dx {[dx[x] for x in columns]}, dy {[dy[x] for x in columns]}, "
+                           f"doses {limited} with the limit, {free} without")
+    return changed, active, example
 
 
 def selftest(seed):
@@ -418,12 +564,13 @@ def selftest(seed):
     print(f"selftest: seed {seed}, faults {sorted(faults) or 'none'}")
 
     wrong, count = selftest_examples()
-    print(f"selftest: {count} hand-worked pixels: {wrong} wrong")
+    print(f"selftest: {count} hand-worked values: {wrong} wrong")
     failures += wrong != 0
 
-    mismatches = selftest_fit(rng)
-    print(f"selftest: fit against integer dot products, 300 sets: {mismatches} mismatches")
-    failures += mismatches != 0
+    mismatches, saturated = selftest_fit(rng)
+    print(f"selftest: fit against integer dot products, 300 sets with random scale shifts, "
+          f"{saturated} coefficients saturated: {mismatches} mismatches")
+    failures += mismatches != 0 or saturated == 0
 
     mismatches = selftest_forward_differences(rng)
     print(f"selftest: forward differences against direct formulas: {mismatches} mismatches")
@@ -459,11 +606,26 @@ def selftest(seed):
           f"{steep_x} outside the envelope (expected many)")
     failures += steep_y == 0 or steep_x == 0
 
+    # the limit may change a dose only where dx falls faster than 1 pixel a column
+    changed, active, _ = selftest_word_limit(rng, (-1.0, -0.05), 3000)
+    print(f"selftest: word-base limit within the gradient condition, {active} limited groups: "
+          f"{changed} doses changed")
+    failures += changed != 0 or active == 0
+    steep, active, example = selftest_word_limit(rng, (-3.0, -1.05), 1000)
+    print(f"selftest: word-base limit with dx falling up to 3 pixels a column, "
+          f"{active} limited groups: {steep} doses changed")
+    if example:
+        print(f"selftest: first change: {example}")
+
     print("selftest: PASS" if failures == 0 else f"selftest: FAIL ({failures} checks)")
     return 0 if failures == 0 else 1
 
 
 # Case folders
+
+BANNER = "// generated by tests/cases/gen_cases.py, do not edit"
+CASE_FILES = ("header", "weights", "marks", "sets", "coefs", "raster", "warped")
+
 
 def read_hex(path):
     values = []
@@ -476,8 +638,7 @@ def read_hex(path):
 
 def load_case(folder):
     folder = pathlib.Path(folder)
-    case = {name: read_hex(folder / f"{name}.hex")
-            for name in ("header", "weights", "marks", "sets", "coefs", "raster", "warped")}
+    case = {name: read_hex(folder / f"{name}.hex") for name in CASE_FILES}
     fields, sets = case["header"][0], case["header"][1]
     case["fields"] = fields
     case["mark_sets"] = sets
@@ -492,33 +653,102 @@ def load_case(folder):
     return case
 
 
+def mark_count(case, n):
+    return (case["sets"][n] >> 16) & 0x1f
+
+
 def case_coefficients(case, n):
-    count = (case["sets"][n] >> 16) & 0x1f
-    return fit(case["weights"], case["marks"][16 * n:16 * n + 16], count)
+    return fit(case["weights"], case["marks"][16 * n:16 * n + 16], mark_count(case, n))
 
 
-def check_case(folder):
-    case = load_case(folder)
-    errors = 0
+def case_outputs(case):
+    """Return the coefficient words of every set and the warped beats of every field."""
+    coefficients = []
     for n in range(case["mark_sets"]):
         c_x, c_y = case_coefficients(case, n)
-        stored = [signed(word, 32) for word in case["coefs"][20 * n:20 * n + 20]]
-        if stored != c_x + c_y:
-            print(f"check: set {n}: coefficients differ")
-            errors += 1
+        coefficients.extend(c_x + c_y)
     beats = []
     for n in range(case["fields"]):
         c_x, c_y = case_coefficients(case, n)
         for row in warp_field(case["rasters"][n], c_x, c_y):
             beats.extend(pack_row(row))
+    return coefficients, beats
+
+
+def contract_errors(folder, case):
+    """List the ways a case folder breaks the file contract of the testbench."""
+    errors = []
+    for name in CASE_FILES:
+        with open(pathlib.Path(folder) / f"{name}.hex") as file:
+            if file.readline().rstrip("\n") != BANNER:
+                errors.append(f"{name}.hex does not start with the banner")
+    fields, sets, beats, flags = case["header"]
+    rows = [word & 0x1fff for word in case["sets"]]
+    counts = [mark_count(case, n) for n in range(sets)]
+    sizes = {"weights": 256, "marks": 16 * sets, "sets": sets, "coefs": 20 * sets,
+             "raster": beats, "warped": beats}
+    for name, size in sizes.items():
+        if len(case[name]) != size:
+            errors.append(f"{name}.hex holds {len(case[name])} words, not {size}")
+    if not 1 <= fields <= sets or beats != ROW_BEATS * sum(rows[:fields]):
+        errors.append("header does not match the sets")
+    if flags != int(any(word >> 31 for word in case["sets"])):
+        errors.append("header flags do not match the sets")
+    for n, word in enumerate(case["sets"]):
+        if not MIN_ROWS <= rows[n] <= MAX_ROWS or not 1 <= counts[n] <= MARKS \
+                or word & 0x7fe0e000:
+            errors.append(f"set {n}: settings word {word:08x} is not legal")
+        if not all(case["marks"][16 * n + m] for m in range(counts[n], MARKS)):
+            errors.append(f"set {n}: a junk mark word is 0")
+    if not all(case["weights"][SCALE_WORD + TERMS:]):
+        errors.append("a junk weight word is 0")
+    return errors
+
+
+def check_case(folder):
+    case = load_case(folder)
+    errors = contract_errors(folder, case)
+    for error in errors:
+        print(f"check: {error}")
+    coefficients, beats = case_outputs(case)
+    stored = [signed(word, 32) for word in case["coefs"]]
+    for n in range(case["mark_sets"]):
+        if stored[20 * n:20 * n + 20] != coefficients[20 * n:20 * n + 20]:
+            print(f"check: set {n}: coefficients differ")
+            errors.append(n)
+    for n in range(case["fields"]):
         print(f"check: field {n}: {len(case['rasters'][n])} rows warped")
     wrong = sum(a != b for a, b in zip(beats, case["warped"]))
     wrong += abs(len(beats) - len(case["warped"]))
     if wrong:
         print(f"check: {wrong} warped beats differ")
-        errors += 1
-    print(f"check: {folder}: {'PASS' if errors == 0 else 'FAIL'}")
-    return 0 if errors == 0 else 1
+        errors.append(wrong)
+    print(f"check: {folder}: {'PASS' if not errors else 'FAIL'}")
+    return 0 if not errors else 1
+
+
+def fault_coverage(folder):
+    """Print, for every fault, how many coefficient words and warped beats change."""
+    case = load_case(folder)
+    stored = [signed(word, 32) for word in case["coefs"]]
+    print(f"faults: {folder}: {case['mark_sets']} sets, {len(case['warped'])} beats")
+    for fault in FAULTS:
+        faults.clear()
+        faults.add(fault)
+        coefficients, beats = case_outputs(case)
+        faults.clear()
+        sets = sum(coefficients[20 * n:20 * n + 20] != stored[20 * n:20 * n + 20]
+                   for n in range(case["mark_sets"]))
+        wrong = sum(a != b for a, b in zip(beats, case["warped"]))
+        by_field = []
+        beat = 0
+        for raster in case["rasters"]:
+            end = beat + ROW_BEATS * len(raster)
+            by_field.append(sum(a != b for a, b in zip(beats[beat:end], case["warped"][beat:end])))
+            beat = end
+        print(f"faults: {fault:10s} {sets:3d} sets differ, {wrong:5d} beats differ "
+              f"(by field {by_field})")
+    return 0
 
 
 def trace_pixel(folder, n, y, x):
@@ -537,7 +767,7 @@ def trace_pixel(folder, n, y, x):
         print(f"column {column}: E_x {column_sum(b_x, column)} dx {dx} "
               f"E_y {column_sum(b_y, column)} dy {dy} sx {16 * column + dx} sy {16 * y + dy}")
     yb, wb = group_window(16 * first + displacement(b_x, first),
-                          16 * y + displacement(b_y, first))
+                          16 * y + displacement(b_y, first), first, "limit" not in faults)
     print(f"group {first // GROUP_COLUMNS}: yb {yb} wb {wb} "
           f"(columns {8 * wb} to {8 * wb + 15})")
     sx = 16 * x + displacement(b_x, x)
@@ -551,7 +781,7 @@ def main():
     parser = argparse.ArgumentParser(description="Madura-AW reference model")
     parser.add_argument("--selftest", action="store_true")
     parser.add_argument("--fault", action="append", default=[],
-                        choices=["rounding", "floor", "mask", "window"])
+                        choices=FAULTS)
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("command", nargs="*")
     arguments = parser.parse_args()
@@ -560,6 +790,8 @@ def main():
         return selftest(arguments.seed)
     if arguments.command[:1] == ["check"] and len(arguments.command) == 2:
         return check_case(arguments.command[1])
+    if arguments.command[:1] == ["faults"] and len(arguments.command) == 2:
+        return fault_coverage(arguments.command[1])
     if arguments.command[:1] == ["trace"] and len(arguments.command) == 5:
         n, y, x = map(int, arguments.command[2:])
         return trace_pixel(arguments.command[1], n, y, x)
