@@ -97,8 +97,8 @@ APB map
 
 Every access passes the clock-domain bridge and takes several cycles of both
 clocks, with ``apb_pready`` low meanwhile. An address that is not listed
-completes with ``apb_pslverr`` and has no effect, and so does a write to a
-read-only register. Register writes ignore ``apb_pstrb``. Memory writes use
+completes with ``apb_pslverr`` and has no effect, and so do a write to a
+read-only register and an access whose ``apb_paddr[1:0]`` is not 0. Register writes ignore ``apb_pstrb``. Memory writes use
 it as a byte mask. A complete mark set counts as waiting until the fit's last
 read of it. An ERROR flag that the core sets in the same cycle as a write
 clears it stays set.
@@ -146,8 +146,9 @@ APB access holds ``apb_pready`` low until it is served.
 ==================  ===========================================  ==================================
 Resource            Order                                        Outcome for the one that waits
 ==================  ===========================================  ==================================
-mark memory         fit, then mark port, then APB                mark_ready is 0 in a cycle the fit
-                                                                 reads; APB waits
+mark memory         fit, then mark port, then APB                mark_ready is 0 from the cycle
+                                                                 before a fit's first mark read
+                                                                 through its last; APB waits
 weight memory       fit, then APB                                APB waits
 coefficient memory  fit, then broadcast, then APB                coef_valid is 0 for a lost cycle;
                                                                  APB waits
