@@ -1,0 +1,111 @@
+# Madura-AW build
+
+PYTHON ?= python3
+NUM_CORES ?= 6
+STAGE = $(PYTHON) flow/common/stage.py
+
+.PHONY: all
+all: lane
+
+# Lane partition
+#
+# Each stage runs only when the content of its inputs has changed: flow/common/stage.py
+# keeps their hash beside the stage's output.
+
+LANE_BUILD := build/aw_lane
+LANE_ORFS := $(LANE_BUILD)/orfs
+LANE_RESULTS := $(LANE_ORFS)/results/ihp-sg13g2/aw_lane/base
+LANE_RTL ?= $(sort $(wildcard rtl/*.sv))
+LANE_SDC ?= flow/sdc/aw_lane_func.sdc
+LANE_MACROS := RM_IHPSG13_2P_256x32_c2_bm_bist
+LANE_COMMON := flow/common/views.tcl flow/common/constraints.tcl flow/common/checks.tcl
+LANE_OPENROAD = env FLOW_DIR=flow BUILD_DIR=$(LANE_BUILD) NUM_CORES=$(NUM_CORES) \
+  MACROS="$(LANE_MACROS)" SDC_FILE=$(LANE_SDC) openroad -no_init -no_splash -exit
+LANE_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
+  $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+  $(foreach macro,$(LANE_MACROS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(macro).lef)
+
+.PHONY: lane lane-synth lane-floorplan lane-pdn lane-place lane-report lane-picture lane-clean
+
+lane: lane-picture
+
+# synthesize with ORFS
+lane-synth:
+	$(STAGE) $(LANE_BUILD)/1_synth.v $(LANE_RTL) flow/aw_lane/config.mk -- \
+	  $(MAKE) --no-print-directory lane-synth-orfs
+
+.PHONY: lane-synth-orfs
+lane-synth-orfs:
+	rm -rf $(LANE_ORFS)
+	$(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/aw_lane/config.mk \
+	  WORK_HOME=$(CURDIR)/$(LANE_ORFS) NUM_CORES=$(NUM_CORES) \
+	  VERILOG_FILES="$(abspath $(LANE_RTL))" SDC_FILE=$(abspath $(LANE_SDC)) synth
+	mkdir -p $(LANE_BUILD)/reports
+	cp $(LANE_ORFS)/reports/ihp-sg13g2/aw_lane/base/synth_stat.txt $(LANE_BUILD)/reports/1_synth_stat.txt
+	cp $(LANE_RESULTS)/1_2_yosys.v $(LANE_BUILD)/1_synth.v
+
+# place the banks and pins, swap in the scan flops
+lane-floorplan: lane-synth
+	$(STAGE) $(LANE_BUILD)/2_floorplan.odb $(LANE_BUILD)/1_synth.v $(LANE_SDC) \
+	  flow/aw_lane/floorplan.tcl $(LANE_COMMON) -- \
+	  $(LANE_OPENROAD) flow/aw_lane/floorplan.tcl
+
+# build the power grid
+lane-pdn: lane-floorplan
+	$(STAGE) $(LANE_BUILD)/3_pdn.odb $(LANE_BUILD)/2_floorplan.odb \
+	  flow/aw_lane/pdn.tcl flow/common/views.tcl flow/common/checks.tcl -- \
+	  $(LANE_OPENROAD) flow/aw_lane/pdn.tcl
+
+# place, stitch the scan chains and repair
+lane-place: lane-pdn
+	$(STAGE) $(LANE_BUILD)/4_place.odb $(LANE_BUILD)/3_pdn.odb $(LANE_SDC) \
+	  flow/aw_lane/place.tcl flow/common/scan.tcl $(LANE_COMMON) -- \
+	  $(LANE_OPENROAD) flow/aw_lane/place.tcl
+
+# time and route globally
+lane-report: lane-place
+	$(STAGE) $(LANE_BUILD)/reports/4_place_summary.txt $(LANE_BUILD)/4_place.odb $(LANE_SDC) \
+	  flow/aw_lane/report.tcl $(LANE_COMMON) -- \
+	  $(LANE_OPENROAD) flow/aw_lane/report.tcl
+
+# draw the placed lane and its congestion
+lane-picture: lane-report
+	$(STAGE) $(LANE_BUILD)/reports/aw_lane_place.png $(LANE_BUILD)/4_place.def \
+	  $(LANE_BUILD)/4_place.guide flow/common/picture.py -- \
+	  $(PYTHON_EXE) flow/common/picture.py --def $(LANE_BUILD)/4_place.def \
+	  --guides $(LANE_BUILD)/4_place.guide $(addprefix --lef ,$(LANE_LEFS)) \
+	  --placement $(LANE_BUILD)/reports/aw_lane_place.png \
+	  --congestion $(LANE_BUILD)/reports/aw_lane_congestion.png
+
+lane-clean:
+	rm -rf $(LANE_ORFS) $(LANE_BUILD)/[1-9]_* $(LANE_BUILD)/logs $(LANE_BUILD)/reports
+
+# Continuous integration
+#
+# The top is synthesized with the lane as a black box, so that CI needs no lane views.
+
+CI_BUILD := build/ci
+TOP_RTL ?= $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+TOP_SRAMS := RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
+TOP_SRAM_LIBS := $(foreach macro,$(TOP_SRAMS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
+SIGNOFF = signoff run -j $(NUM_CORES)
+
+.PHONY: ci ci-top-synth
+
+ci:
+	$(SIGNOFF) signoff/aw_top.toml --only lock,design,bench --out $(CI_BUILD)/top_bench
+	$(MAKE) --no-print-directory lane-place
+	$(PYTHON) scripts/check_floorplan.py lane $(LANE_BUILD)/4_place.odb
+	$(SIGNOFF) signoff/aw_lane.toml --early $(LANE_BUILD)/4_place.odb --out $(CI_BUILD)/lane_early
+	$(MAKE) --no-print-directory ci-top-synth
+	$(SIGNOFF) signoff/aw_top.toml --early $(CI_BUILD)/aw_top/1_synth.v --out $(CI_BUILD)/top_early
+
+CI_TOP_NETLIST := $(CI_BUILD)/aw_top/orfs/results/ihp-sg13g2/aw_top/base/1_2_yosys.v
+
+ci-top-synth:
+	rm -rf $(CI_BUILD)/aw_top
+	$(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/aw_top/config.mk \
+	  WORK_HOME=$(CURDIR)/$(CI_BUILD)/aw_top/orfs NUM_CORES=$(NUM_CORES) \
+	  VERILOG_FILES="$(abspath $(TOP_RTL))" SDC_FILE=$(CURDIR)/flow/sdc/aw_top_func.sdc \
+	  SYNTH_BLACKBOXES=aw_lane ADDITIONAL_LIBS="$(TOP_SRAM_LIBS)" $(CURDIR)/$(CI_TOP_NETLIST)
+	cp $(CI_TOP_NETLIST) $(CI_BUILD)/aw_top/1_synth.v

@@ -1,0 +1,12 @@
+# Slow corner views
+
+set_thread_count $::env(NUM_CORES)
+
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+
+define_corners slow
+read_liberty -corner slow $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+foreach macro $::env(MACROS) {
+  read_liberty -corner slow $sram_dir/lib/${macro}_slow_1p08V_125C.lib
+}

@@ -1,0 +1,88 @@
+# Lane partition sign-off
+include = "signoff/aw_lane.limits.toml"
+design = "designs/aw_lane.json"
+
+[vars]
+lane = "build/aw_lane"
+
+[files]
+synth = "$lane/1_synth.v"
+odb = "$lane/6_final.odb"
+gds = "$lane/aw_lane.gds"
+
+# modes
+[[mode]]
+name = "func"
+sdc = ["flow/sdc/aw_lane_func.sdc"]
+vars = { HOLD_TEST_PORTS = "1" }
+
+[[mode]]
+name = "shift"
+sdc = ["flow/sdc/aw_lane_shift.sdc"]
+
+# hop budgets, derived in the lane's functional constraints
+[[timing.port]]
+name = ["w_rin_*"]
+modes = ["func"]
+input_ns = [0.0, 5.1]
+
+[[timing.port]]
+name = ["e_rin_*"]
+modes = ["func"]
+output_ns = [-0.5, 3.8]
+
+[[timing.port]]
+name = ["w_wout_*"]
+modes = ["func"]
+input_ns = [-0.5, 3.8]
+
+[[timing.port]]
+name = ["e_wout_*"]
+modes = ["func"]
+output_ns = [0.0, 5.1]
+
+# north ports, from the strip
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 4.5]
+output_ns = [0.0, 4.5]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 20.5]
+output_ns = [0.0, 20.5]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+# line-buffer banks
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+# reset and static inputs
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "the core reset from the top is synchronized again inside the lane, and released to every lane register by two flops on the lane's own clock tree"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "test mode drives the lane's reset net from its port past the synchronizer, so shifting never resets a chain, and the tester holds the reset high while it shifts"
+
+[[crossing]]
+scheme = "static"
+from = ["lane_index"]
+reason = "tied to the lane's number in the top, so it never changes while the clock runs"
+
+# scan
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched into two chains after placement, and the scan outputs are tied low in the RTL"
