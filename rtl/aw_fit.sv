@@ -15,6 +15,8 @@ module aw_fit (
   output logic [7:0]  weight_read_address,
   input  logic [31:0] mark_read_q,
   input  logic [31:0] weight_read_q,
+  input  logic [9:0][3:0] scale_shift_x,
+  input  logic [9:0][3:0] scale_shift_y,
   output logic        coef_write,
   output logic [8:0]  coef_write_address,
   output logic [63:0] coef_write_data,
@@ -27,28 +29,25 @@ module aw_fit (
   logic [4:0]  mark_count;
   logic        lead_active;
   logic [3:0]  lead_term;
-  logic [4:0]  lead_step;
+  logic [3:0]  lead_step;
   logic        middle_active;
   logic [3:0]  middle_term;
-  logic [4:0]  middle_step;
+  logic [3:0]  middle_step;
   logic        read_active;
   logic [3:0]  read_term;
-  logic [4:0]  read_step;
   logic [3:0]  read_mark;
-  logic        read_scale;
   logic        fetch_valid;
-  logic        fetch_scale;
   logic        fetch_first;
   logic        fetch_last;
   logic        fetch_used;
   logic        data_valid;
-  logic        data_scale;
   logic        data_first;
   logic        data_last;
   logic        data_used;
   logic [15:0] offset_x;
   logic [15:0] offset_y;
-  logic        scale_clock;
+  logic        shift_load;
+  logic        shift_clock;
   logic [3:0]  shift_x;
   logic [3:0]  shift_y;
   logic        result_valid_x;
@@ -63,12 +62,11 @@ module aw_fit (
   assign start = ~busy & set_ready & ~slot_fit[fit_slot];
 
   // Run the read sequence two cycles ahead of the reads themselves, so the
-  // mark port can lower mark_ready before its write would meet a fit read.
-  assign read_ahead = lead_active;
+  // mark port's registered mark_ready is low from the cycle before the first
+  // read, whose write would meet it, through the last read.
+  assign read_ahead = lead_active | middle_active;
 
-  // Step 16 of each term reads the term's scale word 160+i after its
-  // 16 marks, so the shift is loaded before the term's sum leaves the MACs
-  // and stays until the next term's sum.
+  // step through ten terms of 16 marks
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       busy <= 1'b0;
@@ -84,9 +82,8 @@ module aw_fit (
         lead_term <= '0;
         lead_step <= '0;
       end else if (lead_active) begin
-        lead_step <= lead_step + 5'd1;
-        if (lead_step == 5'd16) begin
-          lead_step <= '0;
+        lead_step <= lead_step + 4'd1;
+        if (lead_step == 4'd15) begin
           lead_term <= lead_term + 4'd1;
           if (lead_term == 4'd9) begin
             lead_active <= 1'b0;
@@ -107,64 +104,63 @@ module aw_fit (
       middle_step <= '0;
       read_active <= 1'b0;
       read_term <= '0;
-      read_step <= '0;
+      read_mark <= '0;
     end else begin
       middle_active <= lead_active;
       middle_term <= lead_term;
       middle_step <= lead_step;
       read_active <= middle_active;
       read_term <= middle_term;
-      read_step <= middle_step;
+      read_mark <= middle_step;
     end
   end
 
-  // read mark m of the set and weight 16i+m, then weight 160+i
-  assign read_mark = read_step[3:0];
-  assign read_scale = read_step[4];
-  assign mark_read = read_active & ~read_scale;
+  // read mark m of the set and weight 16i+m
+  assign mark_read = read_active;
   assign mark_read_address = {fit_ring, read_mark};
   assign weight_read = read_active;
-  assign weight_read_address = read_scale ? {4'd10, read_term} : {read_term, read_mark};
+  assign weight_read_address = {read_term, read_mark};
   assign set_freed = mark_read & (read_term == 4'd9) & (read_mark == 4'd15);
 
   // follow each term through the memory and its read register
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fetch_valid <= 1'b0;
-      fetch_scale <= 1'b0;
       fetch_first <= 1'b0;
       fetch_last <= 1'b0;
       fetch_used <= 1'b0;
       data_valid <= 1'b0;
-      data_scale <= 1'b0;
       data_first <= 1'b0;
       data_last <= 1'b0;
       data_used <= 1'b0;
     end else begin
       fetch_valid <= mark_read;
-      fetch_scale <= read_active & read_scale;
       fetch_first <= (read_mark == 4'd0);
       fetch_last <= (read_mark == 4'd15);
       fetch_used <= ({1'b0, read_mark} < mark_count);
       data_valid <= fetch_valid;
-      data_scale <= fetch_scale;
       data_first <= fetch_first;
       data_last <= fetch_last;
       data_used <= fetch_used;
     end
   end
 
-  // hold the term's shifts for its sums
-  aw_clock_gate u_scale_gate (
+  // Take the term's shifts from SCALE_i as its last mark is read, seven
+  // cycles before its sum leaves the MACs, and hold them until the next
+  // term's last read. A SCALE write during a fit therefore applies from the
+  // next term whose shifts have not been taken.
+  assign shift_load = read_active & (read_mark == 4'd15);
+
+  aw_clock_gate u_shift_gate (
     .clk         (clk),
-    .enable      (data_scale),
+    .enable      (shift_load),
     .test_enable (test_enable),
-    .gated_clk   (scale_clock)
+    .gated_clk   (shift_clock)
   );
 
-  always_ff @(posedge scale_clock) begin
-    shift_x <= weight_read_q[3:0];
-    shift_y <= weight_read_q[19:16];
+  always_ff @(posedge shift_clock) begin
+    shift_x <= scale_shift_x[read_term];
+    shift_y <= scale_shift_y[read_term];
   end
 
   // zero the marks beyond the set's count

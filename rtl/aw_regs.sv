@@ -35,7 +35,9 @@ module aw_regs
   input  logic [31:0] field_count,
   input  logic        sof_error,
   output logic        settings_write,
-  output logic [4:0]  settings_slot
+  output logic [4:0]  settings_slot,
+  output logic [TERMS-1:0][3:0] scale_shift_x,
+  output logic [TERMS-1:0][3:0] scale_shift_y
 );
 
   typedef enum logic [2:0] {
@@ -53,6 +55,8 @@ module aw_regs
   logic          is_weight;
   logic          is_coef;
   logic [7:0]    register_index;
+  logic          is_scale;
+  logic [3:0]    scale_index;
   logic          register_listed;
   logic          register_read_only;
   logic [31:0]   register_value;
@@ -75,6 +79,7 @@ module aw_regs
   logic          error_sof;
   logic          clear_error;
   logic          rows_refused;
+  logic          scale_write;
 
   aw_sync u_request_sync (
     .clk   (clk),
@@ -89,8 +94,10 @@ module aw_regs
   assign is_weight = (request_address[12:10] == 3'b010);
   assign is_coef = request_address[12];
   assign register_index = request_address[9:2];
-  assign register_listed = is_register & (register_index <= 8'd5);
-  assign register_read_only = (register_index[2:0] != 3'd2);
+  assign is_scale = is_register & (register_index[7:4] == 4'd1) & (register_index[3:0] < 4'(TERMS));
+  assign scale_index = register_index[3:0];
+  assign register_listed = (is_register & (register_index <= 8'd5)) | is_scale;
+  assign register_read_only = ~is_scale & (register_index[2:0] != 3'd2);
   assign coef_word = request_address[11:3];
   assign coef_high = request_address[2];
 
@@ -104,14 +111,18 @@ module aw_regs
 
   // register read values
   always_comb begin
-    case (register_index[2:0])
-      3'd0: register_value = 32'h4157_0001;
-      3'd1: register_value = {14'd0, field_waiting, fit_busy, 3'd0, next_slot, 3'd0, sets_waiting};
-      3'd2: register_value = {30'd0, error_sof, error_rows};
-      3'd3: register_value = slot_fit;
-      3'd4: register_value = slot_settings;
-      default: register_value = field_count;
-    endcase
+    if (is_scale) begin
+      register_value = {12'd0, scale_shift_y[scale_index], 12'd0, scale_shift_x[scale_index]};
+    end else begin
+      case (register_index[2:0])
+        3'd0: register_value = 32'h4157_0001;
+        3'd1: register_value = {14'd0, field_waiting, fit_busy, 3'd0, next_slot, 3'd0, sets_waiting};
+        3'd2: register_value = {30'd0, error_sof, error_rows};
+        3'd3: register_value = slot_fit;
+        3'd4: register_value = slot_settings;
+        default: register_value = field_count;
+      endcase
+    end
   end
 
   // present the memory access until it is granted
@@ -244,7 +255,7 @@ module aw_regs
   assign rows_refused = coef_grant & request_write & rows_word & ~rows_allowed;
 
   // set error flags, clear them by writing ones
-  assign clear_error = (bridge_state == IDLE) & request_seen & register_listed & request_write & (register_index[2:0] == 3'd2);
+  assign clear_error = (bridge_state == IDLE) & request_seen & register_listed & request_write & (register_index == 8'd2);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -262,6 +273,35 @@ module aw_regs
         error_sof <= 1'b0;
       end
     end
+  end
+
+  // write the fit's scale shifts, one gated register a coefficient
+  assign scale_write = (bridge_state == IDLE) & request_seen & is_scale & request_write;
+
+  for (genvar term = 0; term < TERMS; term++) begin : g_scale
+    logic       scale_clock;
+    logic [3:0] shift_x;
+    logic [3:0] shift_y;
+
+    aw_clock_gate u_scale_gate (
+      .clk         (clk),
+      .enable      (scale_write & (scale_index == 4'(term))),
+      .test_enable (test_enable),
+      .gated_clk   (scale_clock)
+    );
+
+    always_ff @(posedge scale_clock or negedge rst_n) begin
+      if (!rst_n) begin
+        shift_x <= '0;
+        shift_y <= '0;
+      end else begin
+        shift_x <= request_write_data[3:0];
+        shift_y <= request_write_data[19:16];
+      end
+    end
+
+    assign scale_shift_x[term] = shift_x;
+    assign scale_shift_y[term] = shift_y;
   end
 
 endmodule

@@ -61,6 +61,8 @@ module aw_top (
   logic        field_waiting;
   logic        settings_write;
   logic [4:0]  settings_slot;
+  logic [9:0][3:0] scale_shift_x;
+  logic [9:0][3:0] scale_shift_y;
 
   logic        fit_read_ahead;
   logic        set_freed;
@@ -366,6 +368,8 @@ module aw_top (
     .weight_read_address (fit_weight_address),
     .mark_read_q         (mark_read_q),
     .weight_read_q       (weight_read_q),
+    .scale_shift_x       (scale_shift_x),
+    .scale_shift_y       (scale_shift_y),
     .coef_write          (fit_coef_write),
     .coef_write_address  (fit_coef_address),
     .coef_write_data     (fit_coef_data),
@@ -433,7 +437,9 @@ module aw_top (
     .field_count        (field_count),
     .sof_error          (sof_error),
     .settings_write     (settings_write),
-    .settings_slot      (settings_slot)
+    .settings_slot      (settings_slot),
+    .scale_shift_x      (scale_shift_x),
+    .scale_shift_y      (scale_shift_y)
   );
 
   // mark memory: fit, then mark port, then APB
