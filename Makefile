@@ -9,7 +9,7 @@ all: lane
 
 # Lane partition
 #
-# Each stage runs only when the content of its inputs has changed: flow/common/stage.py
+# A stage runs only when the content of its inputs has changed, because flow/common/stage.py
 # keeps their hash beside the stage's output.
 
 LANE_BUILD := build/aw_lane
@@ -78,7 +78,7 @@ lane-picture: lane-report
 	  --congestion $(LANE_BUILD)/reports/aw_lane_congestion.png
 
 lane-clean:
-	rm -rf $(LANE_ORFS) $(LANE_BUILD)/[1-9]_* $(LANE_BUILD)/logs $(LANE_BUILD)/reports
+	rm -rf $(LANE_ORFS) $(LANE_BUILD)/[1-9]_* $(LANE_BUILD)/reports
 
 # Continuous integration
 #

@@ -28,14 +28,14 @@ report_cell_usage
 report_design_area
 
 # Swap every flop for its scan twin here, because scan_replace crashes once the grid exists.
+# Only flops take scan_en, since the clock gates' own SCE already carries the RTL's test enable.
 scan_replace
 set block [ord::get_db_block]
 set scan_enable [[$block findBTerm scan_en] getNet]
 set scan_flops 0
 foreach inst [$block getInsts] {
-  set enable [$inst findITerm SCE]
-  if {$enable ne "NULL"} {
-    $enable connect $scan_enable
+  if {[$inst findITerm SCD] ne "NULL"} {
+    [$inst findITerm SCE] connect $scan_enable
     incr scan_flops
   }
 }

@@ -15,10 +15,17 @@ report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -di
   > $reports/4_place_setup.rpt
 report_checks -path_delay max -group_path_count 10 -format end -digits 3 \
   > $reports/4_place_endpoints.rpt
+report_checks -path_delay max -group_path_count 10 -digits 3 \
+  -from [all_registers -clock_pins] -to [all_registers -data_pins] > $reports/4_place_internal.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators \
   > $reports/4_place_electrical.rpt
 set wns [sta::worst_slack_cmd max]
 set tns [sta::total_negative_slack_cmd max]
+set failing [sta::endpoint_violation_count max]
+set internal_wns 1e9
+foreach path [find_timing_paths -path_delay max -from [all_registers -clock_pins] -to [all_registers -data_pins]] {
+  set internal_wns [expr {min($internal_wns, [get_property $path slack])}]
+}
 report_wns -digits 3
 report_tns -digits 3
 report_design_area
@@ -32,13 +39,17 @@ set_global_routing_layer_adjustment Metal4-Metal5 0.15
 utl::teeStringBegin
 global_route -allow_congestion -verbose -congestion_report_file $reports/4_place_congestion.rpt
 set route_messages [utl::teeStringEnd]
-regexp {\nTotal\s+(\d+)\s+(\d+)\s+([\d.]+)%\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)} $route_messages \
-  -> resource demand usage horizontal vertical overflow
+if {![regexp {\nTotal\s+(\d+)\s+(\d+)\s+([\d.]+)%\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)} $route_messages \
+  -> resource demand usage horizontal vertical overflow]} {
+  error "global_route printed no congestion table"
+}
 write_guides $::env(BUILD_DIR)/4_place.guide
 write_def $::env(BUILD_DIR)/4_place.def
 
 # time again on the global routes
 estimate_parasitics -global_routing
+report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 3 \
+  > $reports/4_place_routed_setup.rpt
 set routed_wns [sta::worst_slack_cmd max]
 
 # sum up
@@ -51,11 +62,14 @@ foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set used_area [expr {$used_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
 }
+set lines [list \
+  [format "setup WNS, placement parasitics: %.3f ns" [sta::time_sta_ui $wns]] \
+  [format "setup TNS, placement parasitics: %.3f ns, %d endpoints failing" [sta::time_sta_ui $tns] $failing] \
+  [format "setup WNS between registers, placement parasitics: %.3f ns" $internal_wns] \
+  [format "setup WNS, global-route parasitics: %.3f ns" [sta::time_sta_ui $routed_wns]] \
+  [format "utilization: %.1f%% of %.0f um2" [expr {100 * $used_area / $core_area}] $core_area] \
+  "global route: usage $usage%, overflow $overflow (horizontal $horizontal, vertical $vertical)"]
 set summary [open $reports/4_place_summary.txt w]
-puts $summary [format "setup WNS, placement parasitics: %.3f ns" [sta::time_sta_ui $wns]]
-puts $summary [format "setup TNS, placement parasitics: %.3f ns" [sta::time_sta_ui $tns]]
-puts $summary [format "setup WNS, global-route parasitics: %.3f ns" [sta::time_sta_ui $routed_wns]]
-puts $summary [format "utilization: %.1f%% of %.0f um2" [expr {100 * $used_area / $core_area}] $core_area]
-puts $summary "global route: usage $usage%, overflow $overflow (horizontal $horizontal, vertical $vertical)"
+puts $summary [join $lines \n]
 close $summary
-puts [read [open $reports/4_place_summary.txt]]
+puts [join $lines \n]

@@ -66,25 +66,19 @@ def draw_placement(layout, path, width):
     canvas = Canvas(die, width)
     canvas.fill(die, CORE)
 
-    # colour each module's cells, and list the modules in the order they are found
-    modules = {}
+    # colour each module's cells, by the modules' names so that the colours stay from run to run
+    cells = []
     macros = []
     for instance in top.each_inst():
-        box = instance.dbbox()
-        cell = instance.cell
-        if not cell.name.startswith(("sg13g2_", "RM_")):
-            continue
-        if cell.name.startswith("RM_"):
-            macros.append(box)
-            continue
-        module = module_of(str(instance.property(1) or ""))
-        if module is None:
-            colour = CELL
-        else:
-            if module not in modules:
-                modules[module] = MODULE_COLOURS[len(modules) % len(MODULE_COLOURS)]
-            colour = modules[module]
-        canvas.fill(box, colour)
+        name = instance.cell.name
+        if name.startswith("RM_"):
+            macros.append(instance.dbbox())
+        elif name.startswith("sg13g2_"):
+            cells.append((instance.dbbox(), module_of(str(instance.property(1) or ""))))
+    names = sorted({module for _, module in cells if module})
+    modules = {module: MODULE_COLOURS[index % len(MODULE_COLOURS)] for index, module in enumerate(names)}
+    for box, module in cells:
+        canvas.fill(box, modules.get(module, CELL))
     for box in macros:
         canvas.fill(box, MACRO)
 
