@@ -5,7 +5,7 @@ NUM_CORES ?= 6
 STAGE = $(PYTHON) flow/common/stage.py
 
 .PHONY: all
-all: lane
+all: lane top
 
 # Lane partition
 #
@@ -19,7 +19,8 @@ LANE_RTL ?= $(sort $(wildcard rtl/*.sv))
 LANE_SDC ?= flow/sdc/aw_lane_func.sdc
 LANE_MACROS := RM_IHPSG13_2P_256x32_c2_bm_bist
 LANE_COMMON := flow/common/views.tcl flow/common/constraints.tcl flow/common/checks.tcl
-LANE_OPENROAD = env FLOW_DIR=flow BUILD_DIR=$(LANE_BUILD) NUM_CORES=$(NUM_CORES) \
+LANE_THREADS ?= 8
+LANE_OPENROAD = env FLOW_DIR=flow BUILD_DIR=$(LANE_BUILD) NUM_CORES=$(LANE_THREADS) \
   MACROS="$(LANE_MACROS)" SDC_FILE=$(LANE_SDC) openroad -no_init -no_splash -exit
 LANE_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
   $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
@@ -109,3 +110,7 @@ ci-top-synth:
 	  VERILOG_FILES="$(abspath $(TOP_RTL))" SDC_FILE=$(CURDIR)/flow/sdc/aw_top_func.sdc \
 	  SYNTH_BLACKBOXES=aw_lane ADDITIONAL_LIBS="$(TOP_SRAM_LIBS)" $(CURDIR)/$(CI_TOP_NETLIST)
 	cp $(CI_TOP_NETLIST) $(CI_BUILD)/aw_top/1_synth.v
+
+# top level and flat timing
+include flow/aw_top/aw_top.mk
+include flow/flat.mk

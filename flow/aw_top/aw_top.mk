@@ -1,8 +1,6 @@
-# Top level
-#
-# Included from the Makefile. Like the lane's, each stage runs only when the content of its
-# inputs has changed.
+# Top level flow
 
+# Run a stage only when the content of its inputs has changed, as the lane's flow does.
 PYTHON ?= python3
 STAGE ?= $(PYTHON) flow/common/stage.py
 
@@ -20,13 +18,13 @@ TOP_LANE_STAGE ?= lane-place
 TOP_LANE_DB ?= build/aw_lane/4_place.odb
 TOP_LANE_SDC ?= flow/sdc/aw_lane_func.sdc
 TOP_LANE_MACROS := RM_IHPSG13_2P_256x32_c2_bm_bist
-TOP_VIEWS := $(TOP_BUILD)/lane
-TOP_LANE_LEF ?= $(TOP_VIEWS)/aw_lane.lef
-TOP_LANE_LIB ?= $(TOP_VIEWS)/aw_lane_slow.lib
+TOP_VIEWS ?= $(TOP_BUILD)/lane
+TOP_LANE_LEF := $(TOP_VIEWS)/aw_lane.lef
+TOP_LANE_LIBS := $(foreach corner,slow typ fast,$(TOP_VIEWS)/aw_lane_$(corner).lib)
 TOP_VIEWS_STAGE ?= top-lane-views
 
 TOP_OPENROAD = env FLOW_DIR=flow BUILD_DIR=$(TOP_BUILD) NUM_CORES=$(TOP_THREADS) \
-  MACROS="$(TOP_MACROS)" SDC_FILE=$(TOP_SDC) LANE_LEF=$(TOP_LANE_LEF) LANE_SLOW_LIB=$(TOP_LANE_LIB) \
+  MACROS="$(TOP_MACROS)" SDC_FILE=$(TOP_SDC) LANE_VIEWS=$(TOP_VIEWS) \
   openroad -no_init -no_splash -threads $(TOP_THREADS) -exit
 TOP_VIEW_OPENROAD = env NUM_CORES=$(TOP_THREADS) MACROS="$(TOP_LANE_MACROS)" SDC_FILE=$(TOP_LANE_SDC) \
   LANE_DB=$(TOP_LANE_DB) VIEW_DIR=$(TOP_VIEWS) openroad -no_init -no_splash -threads $(TOP_THREADS) -exit
@@ -50,7 +48,7 @@ top-lane-views: $(TOP_LANE_STAGE)
 
 # synthesize with ORFS, the lanes and memories as black boxes
 top-synth: $(TOP_VIEWS_STAGE)
-	$(STAGE) $(TOP_BUILD)/1_synth.v $(TOP_RTL) $(TOP_SDC) flow/aw_top/config.mk $(TOP_LANE_LEF) $(TOP_LANE_LIB) -- \
+	$(STAGE) $(TOP_BUILD)/1_synth.v $(TOP_RTL) $(TOP_SDC) flow/aw_top/config.mk $(TOP_LANE_LEF) $(TOP_VIEWS)/aw_lane_slow.lib -- \
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) top-synth-orfs
 
 .PHONY: top-synth-orfs
@@ -59,14 +57,14 @@ top-synth-orfs:
 	$(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/aw_top/config.mk \
 	  WORK_HOME=$(CURDIR)/$(TOP_ORFS) NUM_CORES=$(TOP_THREADS) \
 	  VERILOG_FILES="$(abspath $(TOP_RTL))" SDC_FILE=$(abspath $(TOP_SDC)) \
-	  LANE_LEF=$(abspath $(TOP_LANE_LEF)) LANE_SLOW_LIB=$(abspath $(TOP_LANE_LIB)) synth
+	  LANE_LEF=$(abspath $(TOP_LANE_LEF)) LANE_SLOW_LIB=$(abspath $(TOP_VIEWS)/aw_lane_slow.lib) synth
 	mkdir -p $(TOP_BUILD)/reports
 	cp $(TOP_ORFS)/reports/ihp-sg13g2/aw_top/base/synth_stat.txt $(TOP_BUILD)/reports/1_synth_stat.txt
 	cp $(TOP_RESULTS)/1_2_yosys.v $(TOP_BUILD)/1_synth.v
 
 # place the lanes, memories and pins, swap in the scan flops
 top-floorplan: top-synth
-	$(STAGE) $(TOP_BUILD)/2_floorplan.odb $(TOP_BUILD)/1_synth.v $(TOP_SDC) $(TOP_LANE_LEF) $(TOP_LANE_LIB) \
+	$(STAGE) $(TOP_BUILD)/2_floorplan.odb $(TOP_BUILD)/1_synth.v $(TOP_SDC) $(TOP_LANE_LEF) $(TOP_LANE_LIBS) \
 	  flow/aw_top/floorplan.tcl $(TOP_COMMON) -- \
 	  $(TOP_OPENROAD) flow/aw_top/floorplan.tcl
 

@@ -2,7 +2,11 @@
 
 source $::env(FLOW_DIR)/common/views.tcl
 source $::env(FLOW_DIR)/common/checks.tcl
-read_liberty -corner slow $::env(LANE_SLOW_LIB)
+
+# read the lane's view of each corner
+foreach corner [sta::scenes] {
+  read_liberty -corner $corner $::env(LANE_VIEWS)/aw_lane_$corner.lib
+}
 
 # read the kit, the lane abstract and the netlist
 read_lef $platform_dir/lef/sg13g2_tech.lef
@@ -10,7 +14,7 @@ read_lef $platform_dir/lef/sg13g2_stdcell.lef
 foreach macro $::env(MACROS) {
   read_lef $sram_dir/lef/$macro.lef
 }
-read_lef $::env(LANE_LEF)
+read_lef $::env(LANE_VIEWS)/aw_lane.lef
 read_verilog $::env(BUILD_DIR)/1_synth.v
 link_design aw_top
 source $::env(FLOW_DIR)/common/constraints.tcl
@@ -21,21 +25,22 @@ report_cell_usage
 report_design_area
 
 # spread the tie cells, then drop the synthesis buffers
-repair_tie_fanout [get_full_name [get_lib_cells */sg13g2_tielo]]/L_LO
-repair_tie_fanout [get_full_name [get_lib_cells */sg13g2_tiehi]]/L_HI
+repair_tie_fanout [get_full_name [lindex [get_lib_cells */sg13g2_tielo] 0]]/L_LO
+repair_tie_fanout [get_full_name [lindex [get_lib_cells */sg13g2_tiehi] 0]]/L_HI
 remove_buffers
 puts "Synthesized netlist, without buffers"
 report_cell_usage
 report_design_area
 
 # Swap every flop for its scan twin here, because scan_replace crashes once the grid exists.
+# Only flops have a scan data pin: the clock gates' SCE keeps its test enable from the RTL.
 scan_replace
 set block [ord::get_db_block]
 set scan_enable [[$block findBTerm scan_en] getNet]
 set scan_flops 0
 foreach inst [$block getInsts] {
   set enable [$inst findITerm SCE]
-  if {$enable ne "NULL"} {
+  if {$enable ne "NULL" && [$inst findITerm SCD] ne "NULL"} {
     $enable connect $scan_enable
     incr scan_flops
   }
@@ -89,7 +94,10 @@ set row_height 3.78
 set margin 40.0
 set channel 40.0
 set margin_y $row_height
-set band_rows 16
+
+# Leave 32 rows (121 um) under the coefficient memory for its bottom-edge pins and the buses that pass
+# beneath it, since with 16 rows global routing overflowed there and detoured nets around the lanes.
+set band_rows 32
 set lane_width [size_um [lindex $lanes 0] x]
 set lane_height [size_um [lindex $lanes 0] y]
 set coef_height [size_um [dict get $memories u_coef_mem] y]
@@ -132,7 +140,8 @@ proc box_um {inst} {
     [expr {double([$box xMax]) / $dbu}] [expr {double([$box yMax]) / $dbu}]]
 }
 
-# Hang the memories from the north edge of the core, pins down: coefficients over the middle channel, weights and marks to the west.
+# Hang the memories from the north edge of the core, pins down: the coefficient memory over the
+# middle channel, the weight and mark memories to its west.
 set side_halo [expr {10 * $site_width}]
 set gap [expr {2 * $side_halo}]
 set centre_x [expr {([lindex [box_um [lindex $lanes 1]] 2] + [lindex [box_um [lindex $lanes 2]] 0]) / 2}]
@@ -177,7 +186,7 @@ foreach west [lrange $lanes 0 2] east [lrange $lanes 1 3] {
   create_blockage -region [list $x1 $window_low $x2 $window_high] -soft
 }
 
-# Route the top's signals over the lanes only up to Metal5, since TopMetal1 there carries the lanes' grid.
+# Block TopMetal1 over the lanes, where it carries their grid, whatever their abstract leaves open.
 set top_metal1 [[ord::get_db_tech] findLayer TopMetal1]
 foreach inst $lanes {
   set box [$inst getBBox]
@@ -213,7 +222,7 @@ foreach pin [lreverse [port_names {wout_valid wout_sof wout_data*}]] {
 }
 puts [format "Warped out: east pins down to y %.2f um" [expr {$y + $pin_pitch}]]
 
-# North pins on TopMetal1, which passes over the memories, every second track.
+# Put the north pins on every second TopMetal1 track, since that layer passes over the memories.
 set north_pitch [expr {2 * 2.28}]
 proc north_track {x} {
   return [expr {1.46 + 2.28 * round(($x - 1.46) / 2.28)}]
@@ -239,7 +248,7 @@ foreach pins [list $apb_pins $mark_pins] memory {u_weight_mem u_mark_mem} {
   place_north $pins [expr {($x1 + $x2 - ([llength $pins] - 1) * $north_pitch) / 2}]
 }
 
-# every port must have a place
+# check that every port has a pin
 foreach bterm [$block getBTerms] {
   if {![llength [$bterm getBPins]]} {
     error "port [$bterm getName] has no pin"

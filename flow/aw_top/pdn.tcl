@@ -2,7 +2,11 @@
 
 source $::env(FLOW_DIR)/common/views.tcl
 source $::env(FLOW_DIR)/common/checks.tcl
-read_liberty -corner slow $::env(LANE_SLOW_LIB)
+
+# read the lane's view of each corner
+foreach corner [sta::scenes] {
+  read_liberty -corner $corner $::env(LANE_VIEWS)/aw_lane_$corner.lib
+}
 read_db $::env(BUILD_DIR)/2_floorplan.odb
 
 # connect cell, memory and lane supplies
@@ -42,10 +46,29 @@ if {abs($strap_pitch / 0.48 - round($strap_pitch / 0.48)) > 1e-6} {
 }
 puts [format "Metal4 straps: pitch %.2f um, first pair centred at x %.2f um" $strap_pitch [expr {$margin / 2}]]
 
-# Lift the cell rails over Metal4 straps to TopMetal2, which spans the die and holds the supply pins.
+# Shift the TopMetal2 straps, one every 30 um, as far as possible from the memories' lower edges,
+# since a strap that only grazes a memory there has no room for its vias.
 set top_width 8.0
 set top_pitch 60.0
-set top_offset 15.0
+set edges [lmap inst $memories {expr {double([[$inst getBBox] yMin]) / $dbu - $core_y}}]
+set top_offset 0.0
+set clearance -1.0
+for {set step 0} {$step < $top_pitch} {incr step} {
+  set offset [expr {$top_width / 2 + $step * 0.5}]
+  set nearest $top_pitch
+  foreach edge $edges {
+    set distance [expr {fmod($edge - $offset + $top_pitch, $top_pitch / 2)}]
+    set nearest [expr {min($nearest, $distance, $top_pitch / 2 - $distance)}]
+  }
+  if {$nearest > $clearance} {
+    set clearance $nearest
+    set top_offset $offset
+  }
+}
+puts [format "TopMetal2 straps: pitch %.2f um, offset %.2f um, %.2f um from the nearest memory edge" \
+  $top_pitch $top_offset $clearance]
+
+# Lift the cell rails over Metal4 straps to TopMetal2, which spans the die and holds the supply pins.
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal2 -starts_with POWER
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer Metal4 -width $strap_width -spacing $strap_spacing \
@@ -82,8 +105,6 @@ foreach master $::env(MACROS) {
   add_pdn_connect -grid $master -layers {Metal4 TopMetal2}
 }
 
-# A TopMetal2 strap that only grazes a memory's lower edge leaves no room for a via there.
-suppress_message PDN 110
 pdngen
 check_supplies -floorplanning
 

@@ -8,18 +8,61 @@ import sys
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "common"))
 import picture  # noqa: E402
 
+LANE = 0xc8d4e8
+MODULE_COLOURS = picture.MODULE_COLOURS + [0x393b79, 0x637939, 0x8c6d31, 0x843c39, 0x7b4173]
+
+
+def draw_top(layout, path, width):
+    top = layout.top_cell()
+    die = top.dbbox()
+    canvas = picture.Canvas(die, width)
+    canvas.fill(die, picture.CORE)
+
+    # paint the lanes and memories first, then the top's cells by module
+    modules = {}
+    for instance in top.each_inst():
+        name = instance.cell.name
+        if name == "aw_lane":
+            canvas.fill(instance.dbbox(), LANE)
+        elif name.startswith("RM_"):
+            canvas.fill(instance.dbbox(), picture.MACRO)
+    for instance in top.each_inst():
+        name = instance.cell.name
+        if name == "aw_lane" or name.startswith(("RM_", "VIA_")):
+            continue
+        module = picture.module_of(str(instance.property(1) or ""))
+        if module is None:
+            colour = picture.CELL
+        else:
+            if module not in modules:
+                modules[module] = MODULE_COLOURS[len(modules) % len(MODULE_COLOURS)]
+            colour = modules[module]
+        canvas.fill(instance.dbbox(), colour)
+
+    # mark the signal pins, leaving out the supply straps
+    for layer_index in layout.layer_indexes():
+        if not layout.get_info(layer_index).name.endswith(".PIN"):
+            continue
+        for shape in top.shapes(layer_index).each():
+            box = shape.dbbox()
+            if max(box.width(), box.height()) < 50.0:
+                canvas.fill(box.enlarged(4.0, 4.0), picture.PIN)
+    canvas.write(path)
+    for module, colour in modules.items():
+        print(f"  {module}: #{colour:06x}")
+
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--placement", required=True)
-    parser.add_argument("--width", type=int, default=1200)
+    parser.add_argument("--width", type=int, default=1400)
     arguments = parser.parse_args()
 
-    # draw the lanes, memories and the top's cells by module
-    layout = picture.read_layout(arguments.def_path, arguments.lef)
-    picture.draw_placement(layout, arguments.placement, arguments.width)
+    # Pass the LEF paths whole, since klayout counts them from the DEF's folder.
+    layout = picture.read_layout(arguments.def_path, [os.path.abspath(lef) for lef in arguments.lef])
+    draw_top(layout, arguments.placement, arguments.width)
 
 
 if __name__ == "__main__":

@@ -3,7 +3,11 @@
 source $::env(FLOW_DIR)/common/views.tcl
 source $::env(FLOW_DIR)/common/checks.tcl
 source $::env(FLOW_DIR)/common/scan.tcl
-read_liberty -corner slow $::env(LANE_SLOW_LIB)
+
+# read the lane's view of each corner
+foreach corner [sta::scenes] {
+  read_liberty -corner $corner $::env(LANE_VIEWS)/aw_lane_$corner.lib
+}
 read_db $::env(BUILD_DIR)/3_pdn.odb
 source $::env(FLOW_DIR)/common/constraints.tcl
 
@@ -19,7 +23,8 @@ set_global_routing_layer_adjustment Metal4-TopMetal1 0.15
 # spread cells by timing and routability
 global_placement -timing_driven -routability_driven -density 0.60 -pad_left 1 -pad_right 1
 
-# Order a chain as a loop from the scan pins: out along the upper half of the strip and back along the lower half.
+# Order a chain as a loop from the scan pins: out along the upper half of the strip and back
+# along the lower half.
 proc strip_loop {flops outward} {
   set by_x {apply {{a b} {expr {[centre_x $a] - [centre_x $b]}}}}
   set by_y [lsort -command {apply {{a b} {expr {[centre_y $a] - [centre_y $b]}}}} $flops]
