@@ -19,7 +19,8 @@ module aw_bilinear
   logic            row_clk;
   logic [LANE_COLUMNS-1:0][7:0] row_top;
   logic [LANE_COLUMNS-1:0][7:0] row_bottom;
-  logic [LANE_COLUMNS-1:0][4:0] row_weight;
+  logic [LANE_COLUMNS-1:0][4:0] row_weight_even;
+  logic [LANE_COLUMNS-1:0][4:0] row_weight_odd;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -41,7 +42,7 @@ module aw_bilinear
     logic signed [4:0]  slope_bottom;
     logic [7:0]         blend_top;
     logic [7:0]         blend_bottom;
-    logic signed [8:0]  slope_y;
+    logic [11:0]        blend_y;
 
     // interpolate along each bank row, 16 p0 + fx (p1 - p0)
     assign slope_top = signed'({1'b0, pixel_01[j]}) - signed'({1'b0, pixel_00[j]});
@@ -52,12 +53,14 @@ module aw_bilinear
     always_ff @(posedge row_clk) begin
       row_top[j] <= blend_top;
       row_bottom[j] <= blend_bottom;
-      row_weight[j] <= weight_odd[j];
+      row_weight_even[j] <= 5'd16 - weight_odd[j];
+      row_weight_odd[j] <= weight_odd[j];
     end
 
-    // interpolate between the even and odd rows and round
-    assign slope_y = signed'({1'b0, row_bottom[j]}) - signed'({1'b0, row_top[j]});
-    assign dose[j] = 4'((signed'({2'b00, row_top[j], 4'b0000}) + signed'({1'b0, row_weight[j]}) * slope_y + 14'sd128) >>> 8);
+    // interpolate between the even and odd rows as a sum of two products,
+    // which keeps a subtraction off the path, and round
+    assign blend_y = 12'(row_weight_even[j]) * 12'(row_top[j]) + 12'(row_weight_odd[j]) * 12'(row_bottom[j]);
+    assign dose[j] = 4'((blend_y + 12'd128) >> 8);
   end
 
 endmodule

@@ -144,8 +144,15 @@ module aw_lane_seq
     end
   end
 
-  // egress burst of 16 beats
-  assign egress_start = consume && (group == EGRESS_GROUP);
+  // egress burst of 16 beats, its start registered a cycle ahead of group
+  // EGRESS_GROUP so that the egress station selects from a flop
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      egress_start <= 1'b0;
+    end else begin
+      egress_start <= busy && !start && (production_count == EGRESS_GROUP - 6'd1);
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -5,6 +5,7 @@ module aw_row_axis (
   input  logic [24:0]      select_a,
   input  logic [17:0]      select_b,
   input  logic [5:0]       select_c,
+  input  logic             add_valid,
   input  logic [15:0]      load,
   input  logic [9:0][31:0] coef,
   output logic [66:0]      next_value,
@@ -68,6 +69,11 @@ module aw_row_axis (
   logic signed [WIDTH-1:0] term_a;
   logic signed [WIDTH-1:0] term_b;
   logic signed [WIDTH-1:0] term_c;
+  logic [WIDTH-1:0]        partial_sum;
+  logic [WIDTH-1:0]        partial_carry;
+  logic [WIDTH-1:0]        saved_sum;
+  logic [WIDTH-1:0]        saved_carry;
+  logic                    add_clk;
   logic signed [WIDTH-1:0] sum;
   logic [DESTINATIONS-1:0] load_clk;
 
@@ -150,7 +156,24 @@ module aw_row_axis (
     end
   end
 
-  assign sum = term_a + term_b + term_c;
+  // reduce the three terms to two and register them
+  assign partial_sum = term_a ^ term_b ^ term_c;
+  assign partial_carry = {(term_a[WIDTH-2:0] & term_b[WIDTH-2:0]) | (term_a[WIDTH-2:0] & term_c[WIDTH-2:0]) | (term_b[WIDTH-2:0] & term_c[WIDTH-2:0]), 1'b0};
+
+  aw_clock_gate u_add_gate (
+    .clk         (clk),
+    .enable      (add_valid),
+    .test_enable (test_enable),
+    .gated_clk   (add_clk)
+  );
+
+  always_ff @(posedge add_clk) begin
+    saved_sum <= partial_sum;
+    saved_carry <= partial_carry;
+  end
+
+  // add them in the next cycle
+  assign sum = signed'(saved_sum + saved_carry);
 
   for (genvar d = 0; d < DESTINATIONS; d++) begin : g_load
     aw_clock_gate u_gate (

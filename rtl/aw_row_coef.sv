@@ -21,9 +21,9 @@ module aw_row_coef
   output logic [11:0]      active_last
 );
 
-  localparam logic [4:0] FIELD_STEP = 5'd0;
-  localparam logic [4:0] ROW_STEP = 5'd10;
-  localparam logic [4:0] LAST_STEP = 5'd29;
+  localparam logic [5:0] FIELD_STEP = 6'd0;
+  localparam logic [5:0] ROW_STEP = 6'd11;
+  localparam logic [5:0] LAST_STEP = 6'd36;
 
   logic [TERMS:0]        received;
   logic [TERMS:0]        pending_clk;
@@ -33,13 +33,14 @@ module aw_row_coef
   logic                  pending_complete;
   logic                  field_needed;
   logic                  running;
-  logic [4:0]            step;
+  logic [5:0]            step;
   logic [11:0]           row;
   logic                  activate;
   logic                  row_done;
   logic [24:0]           select_a;
   logic [17:0]           select_b;
   logic [5:0]            select_c;
+  logic                  add_valid;
   logic [15:0]           load;
 
   // pending set, words 0 to 10 by index, loaded from the bus
@@ -107,7 +108,7 @@ module aw_row_coef
       row <= '0;
       active_last <= pending_last;
     end else if (running) begin
-      step <= step + 5'd1;
+      step <= step + 6'd1;
       if (step == LAST_STEP) begin
         running <= 1'b0;
         next_valid <= 1'b1;
@@ -134,6 +135,7 @@ module aw_row_coef
     .select_a   (select_a),
     .select_b   (select_b),
     .select_c   (select_c),
+    .add_valid  (add_valid),
     .load       (load)
   );
 
@@ -144,6 +146,7 @@ module aw_row_coef
       .select_a               (select_a),
       .select_b               (select_b),
       .select_c               (select_c),
+      .add_valid              (add_valid),
       .load                   (load),
       .coef                   (axis_coef[a]),
       .next_value             (next_value[a]),

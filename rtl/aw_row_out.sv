@@ -20,7 +20,7 @@ module aw_row_out
 
   logic [$clog2(GROUPS)-1:0]   write_group;
   logic [3:0]                  write_slot;
-  logic [3:0]                  read_slot;
+  logic [RING_SLOTS-1:0]       read_select;
   logic [RING_SLOTS-1:0][GROUPS-1:0][4*LANE_COLUMNS-1:0] slot;
 
   // write four doses a cycle, read a beat a cycle
@@ -28,7 +28,7 @@ module aw_row_out
     if (!rst_n) begin
       write_group <= '0;
       write_slot <= '0;
-      read_slot <= '0;
+      read_select <= RING_SLOTS'(1);
     end else begin
       if (dose_valid) begin
         write_group <= write_group + 1'b1;
@@ -37,7 +37,7 @@ module aw_row_out
         end
       end
       if (beat_read) begin
-        read_slot <= (read_slot == LAST_SLOT) ? 4'd0 : read_slot + 4'd1;
+        read_select <= {read_select[RING_SLOTS-2:0], read_select[RING_SLOTS-1]};
       end
     end
   end
@@ -63,6 +63,12 @@ module aw_row_out
     end
   end
 
-  assign beat_data = slot[read_slot];
+  // read through a one-hot slot select to keep the beat path short
+  always_comb begin
+    beat_data = '0;
+    for (int s = 0; s < RING_SLOTS; s++) begin
+      beat_data = beat_data | (read_select[s] ? slot[s] : '0);
+    end
+  end
 
 endmodule
