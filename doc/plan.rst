@@ -314,57 +314,165 @@ for half the cycles and the latency limit cannot be met. Above 4, the
 two-word window covers a group only under a flat gradient. Only 4 is built and
 tested.
 
+Sizes and cell counts
+---------------------
+
+Both levels are synthesized by OpenROAD-flow-scripts for area (ABC_AREA=1),
+mapped at the slow corner, and counted again after placement. The measured
+figures below replace the plan's first estimates wherever the plan sizes
+something.
+
+=======================================  =========================  =========================
+Figure                                   Lane (``aw_lane``)         Top (``aw_top``, own)
+=======================================  =========================  =========================
+First estimate                           17,000 cells,              13,000 cells,
+                                         450,000 um2                280,000 um2
+Cells at synthesis, with buffers         38,518                     9,015
+Cells at synthesis, without buffers      30,549                     8,394
+Flops                                    4,691                      1,339
+Clock gates                              115                        34
+Cell area at synthesis, without buffers  461,378 um2                131,335 um2
+Plain Yosys synthesis for area           about 21,800 cells         7,225 cells
+Placed                                   41,155 instances and       11,142 cells and
+                                         996,606 um2, the four      172,201 um2, memories
+                                         banks included             and lanes excluded
+Memories                                 385,067 um2 (four banks)   249,079 um2 (three)
+=======================================  =========================  =========================
+
+The flow's count is the one that sizes the floorplan, because its netlist is
+the one that is placed. The plain Yosys count of the same RTL is lower and is
+given only beside the estimates. Placement adds the scan flops' larger cells,
+the tie cells and the repair buffers.
+
+With ``LANE_COLUMNS`` at 4 the block comes to
+
+.. code-block:: text
+
+   4 x 30,549 + 8,394 = 130,590 cells without buffers (flow's count)
+   4 x 21,800 + 7,225 = about 94,400 cells (plain Yosys count)
+
+and 19 memories, against the requirements' figure of about 81,000 cells. The
+difference is not closed by changing the function. At 2 the lanes give 8
+pixels a cycle, half the required throughput. At 8 they give no more than the
+16 pixels a cycle that raster in delivers, and the two-word window covers a
+group only under a flat gradient. The parameter therefore stays at 4, which
+is the only value synthesized. No logic is added to reach a size and none of
+the function is left out to meet one, so the sizes in this plan are the
+measured ones.
+
 Floorplan
 ---------
 
-The die is a rectangle of about 4:1. The four lanes stand in a row, west to
-east, and the top's logic and memories sit in a strip along the north edge
-above them. Raster in enters at the west edge and warped out leaves at the
-east edge, so both buses run the length of the die through the lanes.
+The die is a rectangle. The four lanes stand in a row, west to east, and the
+top's logic and memories sit in a strip along the north edge above them. Raster
+in enters at the west edge and warped out leaves at the east edge, so both
+buses run the length of the die through the lanes. The lanes set the die at
+52% starting utilization, and the top takes the strip that is left above
+them.
 
-Sizes. The plan's first estimates, to be replaced by the measured figures of
-the first synthesis (see the runs table):
+Lane outline. The lane's width is fixed at 1,400 um by the die plan, because a
+40 um margin at each end, four lanes and three 40 um channels make the
+5,800 um die. The core is 1,390.08 um wide, inside a margin of 10 sites
+(4.80 um) at each side and one row at the top and bottom. The height follows
+from the area at 52%. The floorplan script takes the area of the cells after
+the scan swap, adds the four banks, divides by 0.52 and by the core width, and
+rounds up to whole rows of 3.78 um.
 
-==============================  =========================  ========================
-Item                            Lane                       Top
-==============================  =========================  ========================
-Cells (estimate)                17,000                     13,000
-Cell area (estimate)            450,000 um2                280,000 um2
-Memories                        4 x 702.83 x 136.97 um     416.64 x 118.78 um (2),
-                                = 385,067 um2              784.48 x 191.34 um (1)
-                                                           = 249,079 um2
-Area at 52% utilization         1.61 mm2                   1.02 mm2
-First outline                   1,400 x 1,150 um           strip 5,800 x 260 um
-==============================  =========================  ========================
+=============================  ==============================================
+Lane                           Measured (lane placement 2)
+=============================  ==============================================
+Die                            1,400.00 x 1,330.56 um
+Core                           350 rows, 1,839,076 um2
+Utilization at the start       51.9%
+Utilization after placement    54.2% (41,155 instances, 996,606 um2 with the
+                               banks)
+=============================  ==============================================
 
-The die is 5,800 x 1,410 um: a 40 um margin at the west and east edges, four
-lanes of 1,400 um with three 40 um channels, and the strip above them. The
-strip's height is set by the coefficient memory (191.34 um) and its pin band.
-A full-width strip at 52% would be only 136 um tall, less than that memory, so
-the top cannot reach 52%. It comes to about 30%, which is reported as measured
-with this cause and never padded. The lanes set the die at 52%.
+The lane is 181 um taller than the first outline of 1,150 um. Its cells came
+to 461,378 um2 at synthesis, more than the estimate of 450,000 um2 that already
+counted scan flops, and they grow further when the flops are swapped for their
+scan twins.
 
-Lane. The four banks stand in one column, 703 um wide and about 830 um tall,
-as two facing pairs. In each pair the upper bank is unmirrored (R0, pins down)
-and the lower one mirrored (MX, pins up), with a band of about 140 um between
-them for the write-data and read-data registers, the window and the pixel
-selectors. The even-row pair forms one band and the odd-row pair the other, so
-each band makes one row of the window and the vertical interpolation joins the
-two. Both ends of each band are open to logic: write data and addresses enter
-from the west, and read data leaves to the east toward the interpolators and
-the output row buffer. A 2 x 2 block of banks would leave only 24 um of the
-lane's width for the bands' wiring, about 100 tracks against at least 160
-wires, so it is not used. The row-coefficient unit and the evaluators sit near
-the north pins. The feedthrough corridor runs across the lane above the bank
-column, at the height of the west and east pins.
+Top outline. The die is 5,800.00 x 1,651.86 um (3.51:1). Its width is
+2 x 40 + 4 x 1,400 + 3 x 40 = 5,800 um. Its height is the lane (1,330.56 um),
+the coefficient memory (191.34 um) and a band of 32 rows (121 um) under that
+memory, rounded up to whole rows, plus one row of margin at the top and the
+bottom. That makes 435 rows, and a strip 321.30 um tall above the lanes. The
+band holds the memory's bottom-edge pins and the buses that pass beneath it.
+With the first plan's band of about 61 um (16 rows), global routing overflowed
+and nets detoured through the channels and the south margin (run record *Top
+band trial*). The die is less than 4:1 because both the lane and the band are
+taller than planned.
 
-Top. The three memories sit flush with the north edge, pins down, near the
-centre: the coefficient memory between lanes 1 and 2, with the mark and weight
-memories and the fit engine beside it, under the mark and APB pins. The
-ingress unit and the raster-in pins are in the north-west corner and drop to
-lane 0's west pins through the west margin. The egress port register and the
-warped-out pins are in the north-east corner, fed from lane 3 through the east
-margin. The 40 um channels hold only repeaters.
+Utilization of the top. The area outside the lanes is the die less the four
+lanes, 9,580,788 - 7,451,136 = 2,129,652 um2. The top's placed cells
+(172,201 um2) and its memories (249,079 um2) fill 19.8% of it, against about
+30% in the first plan and 52% in the requirements. A full-width strip at 52%
+would be only about 136 um tall, less than the coefficient memory, so the top
+cannot reach 52%. It falls below the plan's 30% for three reasons:
+
+- Its logic is smaller than estimated (172,201 um2 placed against 280,000 um2).
+- The band under the coefficient memory is 121 um rather than about 61 um.
+- The lane is 181 um taller than planned, which lengthens the margins and
+  channels beside the lanes.
+
+The figure is reported as measured and is not padded. It stays among the open
+items of sign-off.
+
+Lane. The four banks stand in one column, centred at x = 348.48 to
+1,051.31 um, as two facing pairs. In each pair the word-0 bank is mirrored
+(MX, pins up) below and the word-1 bank unmirrored (R0, pins down) above, with
+a band of 142.75 um between them for the write-data and read-data registers,
+the window and the pixel selectors. The even-row pair forms one band and the
+odd-row pair the other, so each band makes one row of the window and the
+vertical interpolation joins the two. Both ends of each band are open to
+logic: write data and addresses enter from the west, and read data leaves to
+the east. A 2 x 2 block of banks would leave only 24 um of the lane's width for
+the bands' wiring, about 100 tracks against at least 160 wires, so it is not
+used.
+
+==============  ===========  ==================
+Bank            Orientation  y (um)
+==============  ===========  ==================
+``u_bank_0_0``  MX           3.78 to 140.75
+``u_bank_0_1``  R0           283.50 to 420.47
+``u_bank_1_0``  MX           423.36 to 560.33
+``u_bank_1_1``  R0           703.08 to 840.05
+==============  ===========  ==================
+
+Cells are kept 10 sites from the banks' sides and two rows from their pin
+edges. The feedthrough corridor runs across the lane just above the bank
+column. The west and east pins of the two buses stand from y = 854.28 to
+963.48 um, one every 1.68 um (four tracks), and each east pin is level with
+its west twin. The north pins are on Metal4, one every 3.84 um, with clk at
+the centre, the reset, lane number and scan pins to its west and the
+coefficient bus to its east.
+
+Placement is not guided by regions. Left to itself it puts the row-coefficient
+unit above the bank column, under the coefficient pins, the stations at the
+ends of the corridor and the output row buffer along the west edge. A region
+that drew the output row buffer east, towards the egress station, made both
+congestion and timing worse (run record *Lane region trial*).
+
+Top. The lanes stand R0 at x = 40, 1,480, 2,920 and 4,360 um on the south
+edge of the core, so each east pin faces its neighbour's west twin across a
+40 um channel. The three memories hang from the north edge of the core, R0
+with their pins down: the coefficient memory at x = 2,508.00 to 3,292.48 um,
+centred over the channel between lanes 1 and 2, and the weight memory (2,081.76
+to 2,498.40 um) and the mark memory (1,655.52 to 2,072.16 um) to its west. The
+fit engine, the field sequencer, the registers and the mark port are placed in
+the band under and beside the memories. The ingress unit is in the north-west
+corner and drops to lane 0's west pins through the west margin. The egress port
+register is in the north-east corner, fed from lane 3 through the east margin.
+
+The channels take no cells except across the corridor, where a soft blockage
+reaching two rows beyond the lane pins leaves room for repeaters. TopMetal1 is
+blocked over the lanes, which carry their grid on it. Raster in stands on the
+west edge from y = 1,644.30 um down to 1,533.42 um, and warped out on the east
+edge from y = 1,644.30 um down to 1,535.10 um, both on Metal3 at 1.68 um. The
+north pins are on every second TopMetal1 track (4.56 um). clk and rst_n are at
+the centre with the test pins east of them, the APB pins are centred over the
+weight memory and the mark pins over the mark memory.
 
 Layers.
 
@@ -386,56 +494,74 @@ Bus plan
 Every hop of the two long buses is one cycle: a station register, one lane
 width of buffered wire, a 40 um channel and the next station. No bus of a
 farther lane crosses a partition except through that partition's own
-feedthrough ports, which are identical in all four instances.
+feedthrough ports, which are identical in all four instances. Raster in uses
+Metal3 pins and warped out Metal5 pins at the lane's edges, so the two buses
+cross the corridor on different layers.
 
-=========================  ======================================  ================  ======
-Segment                    From, to                                Layers            Cycles
-=========================  ======================================  ================  ======
-Raster-in port register    rin pins (north-west) to the register   Metal3, Metal5    1
-West margin                port register to lane 0's w_rin pins    Metal3, Metal5    (same)
-Lane k ingress station     w_rin pins to the station at the west   Metal3, Metal5    1
-                           edge, then the corridor to e_rin pins
-Channel k to k+1           e_rin to w_rin, straight across 40 um   Metal3, Metal5    (same)
-Lane k egress station      w_wout pins across the corridor to      Metal3, Metal5    1
-                           the station at the east edge, which
-                           drives e_wout
-East margin                lane 3's e_wout to the port register    Metal3, Metal5    (same)
-Warped-out port register   register to wout pins (north-east)      Metal3, Metal5    1
-=========================  ======================================  ================  ======
+=========================  ==================================================  ==========  ======
+Segment                    Route                                               Pin layer   Cycles
+=========================  ==================================================  ==========  ======
+Raster-in port register    rin pins on the west edge (y = 1,533.42 to          Metal3      1
+                           1,644.30 um) to the register in the north-west
+                           corner
+West margin                port register down the 40 um margin to lane 0's     Metal3      (same)
+                           w_rin pins (y = 857.96 to 967.36 um in the die)
+Lane k ingress station     w_rin pins to the station at the west edge, then    Metal3      1
+                           along the corridor to the e_rin pins
+Channel, raster in         e_rin to the next lane's w_rin, straight across     Metal3      (same)
+                           40 um
+Lane k egress station      w_wout pins along the corridor to the station at    Metal5      1
+                           the east edge, which drives e_wout
+Channel, warped out        e_wout to the next lane's w_wout, straight across   Metal5      (same)
+                           40 um
+East margin                lane 3's e_wout up the 40 um margin to the port     Metal5      (same)
+                           register in the north-east corner
+Warped-out port register   register to the wout pins on the east edge          Metal3      1
+                           (y = 1,535.10 to 1,644.30 um)
+=========================  ==================================================  ==========  ======
 
-Raster in therefore takes 1 + (k + 1) cycles to reach lane k's station and
+Raster in therefore takes 1 + (k + 1) cycles to reach lane k's station, and
 warped out 4 - k + 1 cycles from lane k's station to the pins, five station
-cycles in all for every lane. Repeaters on the corridor are placed by the
-flow's buffering of the lane's own nets. The channel wires need none.
+cycles in all for every lane. The corridor's repeaters are placed by the
+flow's repair of the lane's own nets. The channel wires need none.
 
 Clocking
 --------
 
-======  =======  =================  ==================  =====================
-Clock   Port     func               shift               Domain
-======  =======  =================  ==================  =====================
-clk     clk      8.33 ns (120 MHz)  40 ns               core and four lanes
-apb_clk apb_clk  20 ns (50 MHz)     40 ns               APB half of the bridge
-======  =======  =================  ==================  =====================
+========  ========  =================  =====  ======================
+Clock     Port      func               shift  Domain
+========  ========  =================  =====  ======================
+clk       clk       8.33 ns (120 MHz)  40 ns  core and four lanes
+apb_clk   apb_clk   20 ns (50 MHz)     40 ns  APB half of the bridge
+========  ========  =================  =====  ======================
 
 The two clocks are asynchronous in both modes. Timing is at
 slow_1p08V_125C with maximum RC and fast_1p32V_m40C with minimum RC, with 5%
 OCV derates, 250 ps of setup uncertainty and 50 ps of hold uncertainty.
 
-Insertion. The clk pin is at the centre of the north edge. A balanced trunk
-runs along the strip, splits at the channels between lanes 0 and 1 and between
-lanes 2 and 3, and ends at each lane's clk pin at the centre of its north
-edge. The trunk takes about 2.0 ns and a lane's tree about 2.6 ns at the slow
-corner. The rasterizer and the blanker driver clock their registers at about
-5 ns and exchange data with the warper system-synchronously, so every register
-of the block, the top's port registers included, is clocked at 4.6 to 5.0 ns
-at the slow corner, under the specification's limit of 5.1 ns to every flop
-and memory clock pin. A tree that gave the port registers 2.5 ns would take
-2.5 ns of raster in's 3.8 ns budget, and warped out would change before the
-blanker driver samples it. The memory clock pins are taken early from the tree
-to gain read margin. Registers on port paths are held within 0.3 ns of their
-clock's mean arrival at both corners, which also meets the specification's
-spread of 0.8 ns.
+Insertion. Every register of the block, the top's port registers included, is
+clocked 4.6 to 5.0 ns after the clk port at the slow corner, under the
+specification's limit of 5.1 ns to every flop and memory clock pin. The
+rasterizer and the blanker driver clock their registers at about 5 ns and
+exchange data with the warper system-synchronously. A tree that clocked the
+port registers at 2.5 ns would take 2.5 ns of raster in's 3.8 ns budget, and
+warped out would change before the blanker driver samples it.
+
+The lane's tree is left as clock-tree synthesis builds it, balanced within the
+lane and not padded towards a target. It is identical in all four instances,
+because they are one layout. The top's trunk supplies the rest of the
+insertion. It runs from the clk pin at the centre of the north edge along the
+strip, splits at the channels between lanes 0 and 1 and between lanes 2 and 3,
+and ends at each lane's clk pin at the centre of its north edge. Its delay to a
+lane is the window's middle less the lane's own insertion, which the lane's
+timing view gives. The top's own registers are clocked in the same
+window.
+
+The memory clock pins are taken early to gain read margin. In the lane the
+bank clock pins hang on a branch of their own off the root. Registers on port
+paths are held within 0.3 ns of their clock's mean arrival at both corners,
+which sign-off requires and which also meets the specification's spread of
+0.8 ns.
 
 Resets. rst_n (clk) and apb_rst_n (apb_clk) are asserted asynchronously and
 released through two-stage reset synchronizers. Every lane adds its own
@@ -443,10 +569,13 @@ two-stage synchronizer, the same in all four, so the lanes leave reset two
 cycles after the top, and the top keeps its ports closed until then.
 
 Scan. Every flop is on a scan chain. Clock gates are sg13g2_slgcp_1 cells
-behind a wrapper, with the test enable driven by scan_en or test_mode. In
-test_mode every reset net is driven from its port through a multiplexer after
-its synchronizer. A lane has 2 chains and the top 3 (two on clk, one on
-apb_clk), 11 at the top's ports.
+behind a wrapper, with the test enable driven by scan_en or test_mode. Only
+the flops take scan_en on their scan-enable pin, because a clock gate's test
+enable already comes from the RTL. In test_mode every reset net is driven from
+its port through a multiplexer after its synchronizer. A lane has 2 chains and
+the top 3 (two on clk, one on apb_clk), 11 at the top's ports. The chains are
+stitched by location after global placement. At the top's placement its
+chains held 621, 622 and 96 flops.
 
 Budgets
 -------
@@ -467,7 +596,43 @@ Every port (shift)  10 ns in and out     40 ns clock
 ==================  ===================  =====================
 
 Every lane port is registered inside the lane, except clk, rst_n, lane_index
-and scan. Hold on the hops between lanes is checked flat, with OCV on the trunk
+and scan. The lane's budgets also count from the mean clock arrival at its
+port registers, with the same driver and load.
+
+Hops. The budgets of the feedthrough ports are set so that a hop closes in one
+cycle between the worst pair of neighbours, lanes 1 and 2, which share only
+the root of the trunk. About 4.6 ns of tree is not common to the two, and 5%
+OCV either way moves their arrivals apart by up to S = 0.5 ns. The channel and
+its repeater are allowed C = 0.3 ns. With the period T, the output delay of
+lane A and the input delay of lane B must then add up to at least
+
+.. code-block:: text
+
+   T - 0.25 + C + S = 8.33 - 0.25 + 0.3 + 0.5 = 8.88 ns
+
+for setup, and their minimum delays to at most -S = -0.5 ns for hold. Each
+side keeps T - 0.25 ns less its delay for its own part. The side that carries
+the bus across the corridor also carries the hold margin.
+
+=============  =========================  =========================  ========  ========
+Bus            Leaves lane A, max / min   Enters lane B, max / min   A keeps   B keeps
+=============  =========================  =========================  ========  ========
+Raster in      e_rin 3.8 / -0.5 ns        w_rin 5.1 / 0.0 ns         4.28 ns   2.98 ns
+Warped out     e_wout 5.1 / 0.0 ns        w_wout 3.8 / -0.5 ns       2.98 ns   4.28 ns
+=============  =========================  =========================  ========  ========
+
+North ports. The coefficient bus, the reset copy, lane_index and the scan and
+test controls come from the strip, whose side (a register, up to 3 mm of wire
+and S) is allowed 4.0 ns. They therefore take 4.5 ns in, and scan_out 4.5 ns
+out, which leaves 3.58 ns to the lane. In shift every lane port has 20.5 ns in
+and out on the 40 ns clock.
+
+lane_index is tied in the top and never changes while the clock runs, yet it
+feeds the stripe offset through deep arithmetic. Its paths are bounded by
+40 ns in place of the budget, so that they never compete with real paths, and
+they have no hold check.
+
+Hold on the hops between lanes is checked flat, with OCV on the trunk
 branches and lane trees that the two lanes don't share. Lanes 1 and 2 share
 only the root, so their hop has the least margin.
 
@@ -475,7 +640,32 @@ Power
 -----
 
 The specification's static IR-drop limit of 3% per rail is shared between the
-levels, because their drops add: 1.5% in the lane and 1.5% in the top. The top
-is fed at points on TopMetal2 in a regular array, as the chip would feed it,
-never over whole straps. The lane's TopMetal1 straps carry its supply pins,
-which the top joins from TopMetal2.
+levels, because their drops add: 1.5% in the lane and 1.5% in the top.
+
+=====  =========  ====================================================  =================================
+Level  Layer      Straps                                                Joins
+=====  =========  ====================================================  =================================
+Lane   Metal1     0.44 um rails along the cell rows                     cells
+Lane   Metal5     1.6 um every 20 um, horizontal, over the banks        banks' Metal4 supply pins, and
+                                                                        up to TopMetal1
+Lane   TopMetal1  2.2 um every 75.6 um, vertical                        Metal1 rails, and carries the
+                                                                        lane's supply pins
+Top    Metal1     0.44 um rails along the cell rows                     cells
+Top    Metal4     pairs of 1.6 um straps, 6.4 um apart, every 48 um,    Metal1 rails, up to TopMetal2
+                  one pair in the middle of every channel and margin
+Top    Metal5     1.6 um, over the memories, halfway between            memories' Metal4 supply pins
+                  TopMetal2 straps
+Top    TopMetal2  8 um every 30 um, horizontal, VDD and VSS             the top's supply pins, and each
+                  alternating                                           lane's TopMetal1 pins
+=====  =========  ====================================================  =================================
+
+The TopMetal2 straps are shifted so that none grazes a memory's lower edge,
+where its vias would have no room. The nearest lies 8.48 um from a memory
+edge. A Metal5 strap under a TopMetal2 strap would block the stacked vias from
+the memories' pins, which is why the memories' Metal5 straps sit halfway
+between.
+
+The top is fed at points on TopMetal2 in a regular array, as the chip would
+feed it, never over whole straps. Both grids pass the flow's connection check,
+with every supply pin on its net and both nets connected. Static IR drop has
+not been analysed at either level yet.
