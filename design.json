@@ -66,7 +66,14 @@
       "tests/cases"
     ],
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=halo",
+      "+test=fields",
+      "+test=marks",
+      "+test=stalls +seed=1",
+      "+test=stalls +seed=2",
+      "+test=apb",
+      "+test=core_reset"
     ]
   },
   "spec": "doc/plan.rst",
