@@ -27,8 +27,9 @@ LANE_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
   $(foreach macro,$(LANE_MACROS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(macro).lef)
 
 .PHONY: lane lane-synth lane-floorplan lane-pdn lane-place lane-report lane-picture lane-clean
+.PHONY: lane-cts lane-route lane-final lane-gds lane-views lane-route-picture
 
-lane: lane-picture
+lane: lane-picture lane-gds lane-views lane-route-picture
 
 # synthesize with ORFS
 lane-synth:
@@ -60,7 +61,7 @@ lane-pdn: lane-floorplan
 # place, stitch the scan chains and repair
 lane-place: lane-pdn
 	$(STAGE) $(LANE_BUILD)/4_place.odb $(LANE_BUILD)/3_pdn.odb $(LANE_SDC) \
-	  flow/aw_lane/place.tcl flow/common/scan.tcl $(LANE_COMMON) -- \
+	  flow/aw_lane/place.tcl flow/common/scan.tcl flow/common/repair.tcl $(LANE_COMMON) -- \
 	  $(LANE_OPENROAD) flow/aw_lane/place.tcl
 
 # time and route globally
@@ -78,8 +79,68 @@ lane-picture: lane-report
 	  --placement $(LANE_BUILD)/reports/aw_lane_place.png \
 	  --congestion $(LANE_BUILD)/reports/aw_lane_congestion.png
 
+# build the clock tree, then repair setup and hold against it
+lane-cts: lane-place
+	$(STAGE) $(LANE_BUILD)/5_cts.odb $(LANE_BUILD)/4_place.odb $(LANE_SDC) \
+	  flow/aw_lane/cts.tcl flow/common/arrivals.tcl flow/common/repair.tcl $(LANE_COMMON) -- \
+	  $(LANE_OPENROAD) flow/aw_lane/cts.tcl
+
+# Route globally, guard the ports against antennas and route in detail. The stage stops ahead of
+# detailed routing on any overflow or a setup WNS below LANE_ROUTE_WNS at global route.
+LANE_ROUTE_WNS ?= -0.3
+
+lane-route: lane-cts
+	$(STAGE) $(LANE_BUILD)/6_route.odb $(LANE_BUILD)/5_cts.odb $(LANE_SDC) \
+	  flow/aw_lane/route.tcl flow/common/repair.tcl $(LANE_COMMON) -- \
+	  env ROUTE_WNS_LIMIT=$(LANE_ROUTE_WNS) $(LANE_OPENROAD) flow/aw_lane/route.tcl
+
+# fill, check, extract and write the netlist
+lane-final: lane-route
+	$(STAGE) $(LANE_BUILD)/6_final.odb $(LANE_BUILD)/6_route.odb $(LANE_SDC) \
+	  flow/aw_lane/final.tcl flow/common/arrivals.tcl $(LANE_COMMON) -- \
+	  $(LANE_OPENROAD) flow/aw_lane/final.tcl
+
+# stream the layout with the kit's cells and banks
+LANE_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
+LANE_GDS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+  $(foreach macro,$(LANE_MACROS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/$(macro).gds)
+
+lane-gds: lane-final
+	$(STAGE) --log $(LANE_BUILD)/aw_lane_gds.log $(LANE_BUILD)/aw_lane.gds $(LANE_BUILD)/6_final.def -- \
+	  $(MAKE) --no-print-directory lane-gds-stream
+
+# The technology file finds its LEFs from the DEF's folder, so it is written there. The banks'
+# GDS leaves their bit-cell kit cells empty, which the platform allows.
+LANE_GDS_EMPTY := RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
+
+.PHONY: lane-gds-stream
+lane-gds-stream:
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(LANE_PLATFORM)/sg13g2.lyt \
+	  --output $(LANE_BUILD)/aw_lane.lyt --lef-files $(LANE_LEFS) --reference-dir $(LANE_BUILD) \
+	  --map-files $(LANE_PLATFORM)/sg13g2.map
+	env GDS_ALLOW_EMPTY='$(LANE_GDS_EMPTY)' klayout -zz -rd design_name=aw_lane -rd in_def=$(LANE_BUILD)/6_final.def -rd in_files="$(LANE_GDS)" \
+	  -rd seal_file="" -rd out_file=$(LANE_BUILD)/aw_lane.gds -rd tech_file=$(LANE_BUILD)/aw_lane.lyt \
+	  -rd layer_map=$(LANE_PLATFORM)/sg13g2.map -r $(FLOW_HOME)/util/def2stream.py
+
+# write the abstract and one timing view a corner, each in a session of its own
+lane-views: lane-final
+	$(STAGE) --log $(LANE_BUILD)/aw_lane_lef.log $(LANE_BUILD)/aw_lane.lef $(LANE_BUILD)/6_final.odb \
+	  flow/aw_lane/abstract.tcl -- \
+	  env VIEW=lef $(LANE_OPENROAD) flow/aw_lane/abstract.tcl
+	for corner in slow typ fast; do \
+	  $(STAGE) $(LANE_BUILD)/aw_lane_$$corner.lib $(LANE_BUILD)/6_final.odb $(LANE_BUILD)/6_final_slow.spef \
+	    $(LANE_SDC) flow/aw_lane/abstract.tcl -- \
+	    env VIEW=$$corner $(LANE_OPENROAD) flow/aw_lane/abstract.tcl || exit 1; \
+	done
+
+# draw the routed lane
+lane-route-picture: lane-final
+	$(STAGE) $(LANE_BUILD)/reports/aw_lane_route.png $(LANE_BUILD)/6_final.def flow/common/picture.py -- \
+	  $(PYTHON_EXE) flow/common/picture.py --def $(LANE_BUILD)/6_final.def $(addprefix --lef ,$(LANE_LEFS)) \
+	  --routing $(LANE_BUILD)/reports/aw_lane_route.png --width 500
+
 lane-clean:
-	rm -rf $(LANE_ORFS) $(LANE_BUILD)/[1-9]_* $(LANE_BUILD)/reports
+	rm -rf $(LANE_ORFS) $(LANE_BUILD)/[1-9]_* $(LANE_BUILD)/aw_lane* $(LANE_BUILD)/reports
 
 # Continuous integration
 #
@@ -114,3 +175,4 @@ ci-top-synth:
 # top level and flat timing
 include flow/aw_top/aw_top.mk
 include flow/flat.mk
+include flow/checks.mk
