@@ -33,10 +33,11 @@ ly_clamp    ly is not clamped into the window
 ==========  ==========================================================
 
 ``check`` recomputes a case folder's coefficients and warped beats from its
-inputs and checks the file contract. ``faults`` counts, for every fault, the
-coefficient sets and warped beats of a case that would differ, so that you
-can see what the case covers. ``trace`` prints every intermediate value of one
-output pixel.
+inputs and checks the file contract. A set whose settings word has bit 30 set
+takes its coefficient words from the folder, because the bench writes them
+over the fit. ``faults`` counts, for every fault, the coefficient sets and
+warped beats of a case that would differ, so that you can see what the case
+covers. ``trace`` prints every intermediate value of one output pixel.
 """
 
 import argparse
@@ -658,6 +659,9 @@ def mark_count(case, n):
 
 
 def case_coefficients(case, n):
+    if case["sets"][n] >> 30 & 1:
+        words = [signed(word, 32) for word in case["coefs"][20 * n:20 * n + 20]]
+        return words[:TERMS], words[TERMS:]
     return fit(case["weights"], case["marks"][16 * n:16 * n + 16], mark_count(case, n))
 
 
@@ -696,7 +700,7 @@ def contract_errors(folder, case):
         errors.append("header flags do not match the sets")
     for n, word in enumerate(case["sets"]):
         if not MIN_ROWS <= rows[n] <= MAX_ROWS or not 1 <= counts[n] <= MARKS \
-                or word & 0x7fe0e000:
+                or word & 0x3fe0e000:
             errors.append(f"set {n}: settings word {word:08x} is not legal")
         if not all(case["marks"][16 * n + m] for m in range(counts[n], MARKS)):
             errors.append(f"set {n}: a junk mark word is 0")

@@ -1293,6 +1293,27 @@ module aw_tb;
     end
   endtask
 
+  // Write a set's words from coefs.hex over its fit, which the field is then warped with.
+  task automatic write_coefficients(input int set);
+    int slot;
+    int source;
+    int word;
+    await_fit(set);
+    slot = set % SLOTS;
+    source = play_set(set);
+    for (int i = 0; i < 10; i++) begin
+      word = 16 * slot + i;
+      write_expect(coef_address(word, 1'b0), coef_image[20 * source + i], 4'hF, $sformatf("set %0d c_x[%0d]", set, i));
+      write_expect(coef_address(word, 1'b1), coef_image[20 * source + 10 + i], 4'hF,
+                   $sformatf("set %0d c_y[%0d]", set, i));
+    end
+    for (int i = 0; i < 10; i++) begin
+      word = 16 * slot + i;
+      check_memory(coef_address(word, 1'b0), $sformatf("set %0d c_x[%0d] over the fit", set, i));
+      check_memory(coef_address(word, 1'b1), $sformatf("set %0d c_y[%0d] over the fit", set, i));
+    end
+  endtask
+
   task automatic report_latency();
     if (bursts_measured == 0) begin
       fail("no latency was measured");
@@ -1414,15 +1435,26 @@ module aw_tb;
     end
   endtask
 
+  // A set with bit 30 keeps its field waiting for the row count until the bench has written
+  // its coefficients over the fit.
   task automatic run_halo();
     for (int f = 0; f < play_fields; f++) begin
-      write_settings(f);
+      if (!set_image[play_set(f)][30]) begin
+        write_settings(f);
+      end
     end
     phase("translations and gradients across the stripe boundaries, pauses after lane 1 and 2 triggers");
     row_pause_length = 17;
     mark_limit = play_fields;
     mark_enable = 1'b1;
     stream_enable = 1'b1;
+    for (int f = 0; f < play_fields; f++) begin
+      if (set_image[play_set(f)][30]) begin
+        phase($sformatf("coefficients of field %0d written over its fit, then its row count", f));
+        write_coefficients(f);
+        write_settings(f);
+      end
+    end
   endtask
 
   task automatic run_fields();

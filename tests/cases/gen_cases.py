@@ -22,7 +22,8 @@ weights.hex  8       256 words of the weight memory, word 16i + m holds
 marks.hex    8       16 words a set, set n at 16n to 16n + 15, {dy, dx} in
                      1/16 pixel; words at or above the set's count are junk
 sets.hex     8       one word a set, see below
-coefs.hex    8       20 words a set: c_x[0..9], then c_y[0..9]
+coefs.hex    8       20 words a set: c_x[0..9], then c_y[0..9], which the
+                     set's field is warped with
 raster.hex   16      input beats of fields 0 to F-1, 64 a row
 warped.hex   16      expected output beats, same count and order
 ===========  ======  =========================================================
@@ -34,15 +35,17 @@ Bits     Contents
 =======  ================================================================
 12:0     row count N of the set's field (14 to 4,096)
 20:16    mark count (1 to 16)
+30       write the set's coefs.hex words over its fit through the APB,
+         after the fit and before N
 31       write the refused row count 13 first, then N
 =======  ================================================================
 
-The other bits are 0. Sets F to M-1 are sent and fitted, but their fields are
-never streamed. Junk mark words must be written into the mark memory before
-the set arrives, so that a fit that does not stop at the count differs. In
-the resets case field 0 is streamed before the core reset and field 1 after
-it, where it is field 0 again and takes the first mark set sent after the
-reset.
+The other bits are 0. Without bit 30 the coefs.hex words are the fit's. Sets
+F to M-1 are sent and fitted, but their fields are never streamed. Junk mark
+words must be written into the mark memory before the set arrives, so that a
+fit that does not stop at the count differs. In the resets case field 0 is
+streamed before the core reset and field 1 after it, where it is field 0
+again and takes the first mark set sent after the reset.
 
 Weight words 0 to 159, and registers SCALE_0 to SCALE_9 from words 160 to
 169, must be written before the first fit. The workload,
@@ -67,14 +70,16 @@ import aw_model as model  # noqa: E402
 
 
 class MarkSet:
-    def __init__(self, marks, count, rows, refuse_first=False):
+    def __init__(self, marks, count, rows, refuse_first=False, written=None):
         self.marks = marks
         self.count = count
         self.rows = rows
         self.refuse_first = refuse_first
+        self.written = written
 
     def settings_word(self):
-        return self.rows | (self.count << 16) | (int(self.refuse_first) << 31)
+        return (self.rows | (self.count << 16) | (int(self.written is not None) << 30)
+                | (int(self.refuse_first) << 31))
 
 
 class Case:
@@ -236,6 +241,18 @@ def with_steepest(pixels, target):
     return pixels
 
 
+def on_step(vertex, sixteenths):
+    """Coefficients, in 2^-16 pixel, that put a displacement exactly on a 1/16 pixel step.
+
+    E(x) = sixteenths * 2^42 + 2^17 (x - vertex)^2, so every column of every row
+    is displaced by `sixteenths`, with E less than 2^37 above the step and
+    exactly on it at the vertex, which must be a multiple of 128 columns. The
+    fit can't give such words, so they are written over it.
+    """
+    slope = -vertex // 4
+    return [slope * slope // 512 + 4096 * sixteenths, slope, 0, 128] + [0] * 6
+
+
 def realistic_polynomial(rng, translation=6.0, cubic=1.5):
     """Translation, scale, rotation and a little cubic, in pixels."""
     rotation = rng.uniform(-1e-3, 1e-3)
@@ -383,6 +400,13 @@ def halo():
             rasters.append(bands(solid(5), horizontal_stripes(5, 3, 1), ramp(4, 0, 5)))
         else:
             rasters.append(bands(solid(5), vertical_stripes(5, 6, 3), ramp(4, 1, 3)))
+
+    # Put dx and dy on a 1/16 pixel step, with the vertices 32 groups into lanes 2 and 1, so
+    # that an evaluator whose E comes out a little low after stepping from the lane's first
+    # column moves the sample by 1/16 pixel.
+    written = (on_step(640, 36), on_step(384, -12))
+    sets.append(fitted_set(rng, layout, across, none, rows, written=written))
+    rasters.append(bands(noise(rng, 7), vertical_stripes(7, 2, 1)))
     return Case(weights, sets, rasters)
 
 
@@ -529,10 +553,14 @@ def write_case(name, case):
     folder.mkdir(parents=True, exist_ok=True)
     fields = len(case.rasters)
 
-    # fit every set
+    # fit every set, or take the words written over the fit
     coefficients = []
     for mark_set in case.sets:
         c_x, c_y = model.fit(case.weights, mark_set.marks, mark_set.count)
+        if mark_set.written is not None:
+            if (c_x, c_y) == mark_set.written:
+                raise ValueError(f"{name}: words written over a fit equal the fit")
+            c_x, c_y = mark_set.written
         coefficients.append((c_x, c_y))
 
     # warp the streamed fields
