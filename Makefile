@@ -155,7 +155,7 @@ SIGNOFF = signoff run -j $(NUM_CORES)
 .PHONY: ci ci-top-synth
 
 ci:
-	$(SIGNOFF) signoff/aw_top.toml --only lock,design,bench --out $(CI_BUILD)/top_bench
+	$(SIGNOFF) signoff/aw_top.toml --only lock,design,bench,coverage,mutants --out $(CI_BUILD)/top_bench
 	$(MAKE) --no-print-directory lane-place
 	$(PYTHON) scripts/check_floorplan.py lane $(LANE_BUILD)/4_place.odb
 	$(SIGNOFF) signoff/aw_lane.toml --early $(LANE_BUILD)/4_place.odb --out $(CI_BUILD)/lane_early
@@ -176,3 +176,23 @@ ci-top-synth:
 include flow/aw_top/aw_top.mk
 include flow/flat.mk
 include flow/checks.mk
+
+# Release sign-off
+#
+# Rebuilds both levels to GDS and views, runs the sign-off command on the lane
+# and then on the top (whose levels check reads the lane's report), and then
+# the project's own checks. Each step runs even when an earlier one fails, and
+# the target fails if any of them did.
+
+.PHONY: signoff
+signoff:
+	status=0; \
+	$(MAKE) --no-print-directory lane top || status=1; \
+	signoff run signoff/aw_lane.toml -j $(NUM_CORES) --out build/signoff/aw_lane || status=1; \
+	signoff run signoff/aw_top.toml -j $(NUM_CORES) --out build/signoff/aw_top || status=1; \
+	for check in xsim scan-sim hold-check flat-timing; do \
+	  $(MAKE) --no-print-directory $$check || status=1; \
+	done; \
+	$(PYTHON) scripts/check_floorplan.py lane $(LANE_BUILD)/6_final.odb || status=1; \
+	$(PYTHON) scripts/check_floorplan.py top build/aw_top/6_final.odb || status=1; \
+	exit $$status

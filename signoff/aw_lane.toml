@@ -62,6 +62,13 @@ load_ff = 20
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
+# the top's memories, which the lane's bench (the top's) simulates
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
 # reset and static inputs
 [[crossing]]
 scheme = "reset"

@@ -20,8 +20,8 @@ report_cell_usage
 report_design_area
 
 # spread the tie cells, then drop the synthesis buffers
-repair_tie_fanout [get_full_name [get_lib_cells */sg13g2_tielo]]/L_LO
-repair_tie_fanout [get_full_name [get_lib_cells */sg13g2_tiehi]]/L_HI
+repair_tie_fanout [get_full_name [lindex [get_lib_cells */sg13g2_tielo] 0]]/L_LO
+repair_tie_fanout [get_full_name [lindex [get_lib_cells */sg13g2_tiehi] 0]]/L_HI
 remove_buffers
 puts "Synthesized netlist, without buffers"
 report_cell_usage

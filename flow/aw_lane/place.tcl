@@ -3,6 +3,7 @@
 source $::env(FLOW_DIR)/common/views.tcl
 source $::env(FLOW_DIR)/common/checks.tcl
 source $::env(FLOW_DIR)/common/scan.tcl
+source $::env(FLOW_DIR)/common/repair.tcl
 read_db $::env(BUILD_DIR)/3_pdn.odb
 source $::env(FLOW_DIR)/common/constraints.tcl
 
@@ -24,6 +25,16 @@ check_constrained
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
 repair_design
+
+# repair setup at both corners on legal placement
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -verbose
+if {[remove_rebuffer_chains]} {
+  repair_timing -setup -skip_buffering -verbose
+}
+report_worst_slack -max
+report_tns
 
 # legalize and check
 detailed_placement

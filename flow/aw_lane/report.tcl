@@ -9,21 +9,24 @@ check_constrained
 set reports $::env(BUILD_DIR)/reports
 file mkdir $reports
 
-# time the placed lane at the slow corner
+# time setup at the slow corner and hold at the fast one
 estimate_parasitics -placement
-report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 3 \
+report_checks -path_delay max -scenes slow -group_path_count 10 -fields {slew cap fanout} -digits 3 \
   > $reports/4_place_setup.rpt
-report_checks -path_delay max -group_path_count 10 -format end -digits 3 \
+report_checks -path_delay max -scenes slow -group_path_count 10 -format end -digits 3 \
   > $reports/4_place_endpoints.rpt
-report_checks -path_delay max -group_path_count 10 -digits 3 \
+report_checks -path_delay max -scenes slow -group_path_count 10 -digits 3 \
   -from [all_registers -clock_pins] -to [all_registers -data_pins] > $reports/4_place_internal.rpt
+report_checks -path_delay min -scenes fast -group_path_count 10 -format end -digits 3 \
+  > $reports/4_place_hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators \
   > $reports/4_place_electrical.rpt
-set wns [sta::worst_slack_cmd max]
-set tns [sta::total_negative_slack_cmd max]
+set wns [sta::worst_slack_scene slow max]
+set tns [sta::total_negative_slack_scene_cmd slow max]
 set failing [sta::endpoint_violation_count max]
+set hold_wns [sta::worst_slack_scene fast min]
 set internal_wns 1e9
-foreach path [find_timing_paths -path_delay max -from [all_registers -clock_pins] -to [all_registers -data_pins]] {
+foreach path [find_timing_paths -path_delay max -scenes slow -from [all_registers -clock_pins] -to [all_registers -data_pins]] {
   set internal_wns [expr {min($internal_wns, [get_property $path slack])}]
 }
 report_wns -digits 3
@@ -48,9 +51,9 @@ write_def $::env(BUILD_DIR)/4_place.def
 
 # time again on the global routes
 estimate_parasitics -global_routing
-report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 3 \
+report_checks -path_delay max -scenes slow -group_path_count 10 -fields {slew cap fanout} -digits 3 \
   > $reports/4_place_routed_setup.rpt
-set routed_wns [sta::worst_slack_cmd max]
+set routed_wns [sta::worst_slack_scene slow max]
 
 # sum up
 set block [ord::get_db_block]
@@ -63,10 +66,11 @@ foreach inst [$block getInsts] {
   set used_area [expr {$used_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
 }
 set lines [list \
-  [format "setup WNS, placement parasitics: %.3f ns" [sta::time_sta_ui $wns]] \
-  [format "setup TNS, placement parasitics: %.3f ns, %d endpoints failing" [sta::time_sta_ui $tns] $failing] \
-  [format "setup WNS between registers, placement parasitics: %.3f ns" $internal_wns] \
-  [format "setup WNS, global-route parasitics: %.3f ns" [sta::time_sta_ui $routed_wns]] \
+  [format "setup WNS at slow, placement parasitics: %.3f ns" [sta::time_sta_ui $wns]] \
+  [format "setup TNS at slow, placement parasitics: %.3f ns, %d endpoints failing" [sta::time_sta_ui $tns] $failing] \
+  [format "setup WNS at slow between registers, placement parasitics: %.3f ns" $internal_wns] \
+  [format "hold WNS at fast, ideal clock, placement parasitics: %.3f ns" [sta::time_sta_ui $hold_wns]] \
+  [format "setup WNS at slow, global-route parasitics: %.3f ns" [sta::time_sta_ui $routed_wns]] \
   [format "utilization: %.1f%% of %.0f um2" [expr {100 * $used_area / $core_area}] $core_area] \
   "global route: usage $usage%, overflow $overflow (horizontal $horizontal, vertical $vertical)"]
 set summary [open $reports/4_place_summary.txt w]

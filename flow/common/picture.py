@@ -16,6 +16,7 @@ CELL = 0xb0b0b0
 MACRO = 0x30406a
 PIN = 0xd00000
 OVERFLOW = 0xc000c0
+ROUTING_LAYERS = {"Metal2": 0x9fc5e8, "Metal3": 0x93c47d, "Metal4": 0xf6b26b, "Metal5": 0xc27ba0}
 
 
 def read_layout(def_path, lefs):
@@ -167,17 +168,43 @@ def draw_congestion(layout, guide_path, path, width, pitches, adjustments):
     print(f"  tiles of {tile * gcell:.1f} um, busiest at {100 * worst:.0f}% of its adjusted tracks")
 
 
+# Draw the routed wires layer by layer over the cells, upper layers last.
+def draw_routing(layout, path, width):
+    top = layout.top_cell()
+    die = top.dbbox()
+    canvas = Canvas(die, width)
+    canvas.fill(die, CORE)
+    for instance in top.each_inst():
+        if instance.cell.name.startswith("RM_"):
+            canvas.fill(instance.dbbox(), MACRO)
+    names = {layout.get_info(index).name: index for index in layout.layer_indexes()}
+    for layer in ROUTING_LAYERS:
+        if layer not in names:
+            continue
+        count = 0
+        for shape in top.shapes(names[layer]).each():
+            canvas.fill(shape.dbbox(), ROUTING_LAYERS[layer])
+            count += 1
+        print(f"  {layer}: {count} shapes, #{ROUTING_LAYERS[layer]:06x}")
+    canvas.write(path)
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_path", required=True)
-    parser.add_argument("--guides", required=True)
     parser.add_argument("--lef", action="append", required=True)
-    parser.add_argument("--placement", required=True)
-    parser.add_argument("--congestion", required=True)
+    parser.add_argument("--guides")
+    parser.add_argument("--placement")
+    parser.add_argument("--congestion")
+    parser.add_argument("--routing")
     parser.add_argument("--width", type=int, default=700)
     arguments = parser.parse_args()
 
     layout = read_layout(arguments.def_path, arguments.lef)
+    if arguments.routing:
+        draw_routing(layout, arguments.routing, arguments.width)
+    if not arguments.placement:
+        return
     draw_placement(layout, arguments.placement, arguments.width)
 
     # routing pitches and adjustments of the report's global route

@@ -24,13 +24,16 @@ def input_hash(command, inputs):
 
 def main():
     arguments = sys.argv[1:]
+    log_path = None
+    if arguments[:1] == ["--log"]:
+        log_path, arguments = arguments[1], arguments[2:]
     if "--" not in arguments or arguments.index("--") < 1:
-        sys.exit("usage: stage.py OUTPUT INPUT... -- COMMAND...")
+        sys.exit("usage: stage.py [--log LOG] OUTPUT INPUT... -- COMMAND...")
     split = arguments.index("--")
     output, inputs = arguments[0], arguments[1:split]
     command = arguments[split + 1:]
     name = os.path.basename(output)
-    log_path = os.path.splitext(output)[0] + ".log"
+    log_path = log_path or os.path.splitext(output)[0] + ".log"
     stamp = output + ".hash"
 
     missing = [path for path in inputs if not os.path.isfile(path)]

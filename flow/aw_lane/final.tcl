@@ -1,0 +1,101 @@
+# Lane fill, checks and final files
+
+source $::env(FLOW_DIR)/common/views.tcl
+source $::env(FLOW_DIR)/common/checks.tcl
+source $::env(FLOW_DIR)/common/arrivals.tcl
+read_db $::env(BUILD_DIR)/6_route.odb
+set ::clock_tree_built 1
+source $::env(FLOW_DIR)/common/constraints.tcl
+
+set reports $::env(BUILD_DIR)/reports
+file mkdir $reports
+set block [ord::get_db_block]
+
+# Fill with plain cells only, because the decap cells break Metal1 spacing next to routes.
+filler_placement {sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_placement -verbose
+check_supplies
+
+# check antennas on the routed wires
+utl::teeStringBegin
+check_antennas -report_file $reports/6_final_antenna.rpt
+set antenna_messages [utl::teeStringEnd]
+if {![regexp {Found (\d+) net violations} $antenna_messages -> antenna_nets]} {
+  set antenna_nets 0
+}
+
+# write the database, layout and netlist before extraction, which drops the router's patches
+write_db $::env(BUILD_DIR)/6_final.odb
+write_def $::env(BUILD_DIR)/6_final.def
+write_verilog $::env(BUILD_DIR)/6_final.v
+
+# Extract with the platform's rules, or fall back to estimates from the routed wires and say so.
+define_process_corner -ext_model_index 0 nominal
+if {[catch {extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules} message]} {
+  puts "Extraction failed: $message"
+  estimate_parasitics -global_routing
+  set parasitics "estimated from global routes, extraction failed"
+} else {
+  write_spef $::env(BUILD_DIR)/6_final_slow.spef
+  file copy -force $::env(BUILD_DIR)/6_final_slow.spef $::env(BUILD_DIR)/6_final_fast.spef
+  read_spef -corner slow $::env(BUILD_DIR)/6_final_slow.spef
+  read_spef -corner fast $::env(BUILD_DIR)/6_final_fast.spef
+  set parasitics "extracted with rcx_patterns.rules"
+}
+
+# report the routed lane at both corners
+report_clock_arrivals clk $reports/6_final_clock.txt
+foreach scene {slow fast} {
+  report_checks -path_delay max -scenes $scene -group_path_count 10 -fields {slew cap fanout} -digits 3 \
+    > $reports/6_final_setup_$scene.rpt
+  report_checks -path_delay min -scenes $scene -group_path_count 10 -fields {slew cap fanout} -digits 3 \
+    > $reports/6_final_hold_$scene.rpt
+}
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/6_final_electrical.rpt
+
+# sum up
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
+set cell_area 0.0
+set macro_area 0.0
+set hold_area 0.0
+set cells 0
+set hold_cells 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } elseif {![$master isFiller]} {
+    set cell_area [expr {$cell_area + $area}]
+    incr cells
+  }
+  if {[string match hold* [$inst getName]]} {
+    set hold_area [expr {$hold_area + $area}]
+    incr hold_cells
+  }
+}
+set drc [open $reports/6_route_drc.rpt]
+set router_violations [regexp -all -line {^\s*violation type} [read $drc]]
+close $drc
+set lines [list "parasitics: $parasitics"]
+foreach scene {slow fast} {
+  foreach side {max min} check {setup hold} {
+    lappend lines [format "%s at %s: WNS %.3f ns, TNS %.3f ns" $check $scene \
+      [sta::time_sta_ui [sta::worst_slack_scene $scene $side]] \
+      [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $side]]]
+  }
+}
+lappend lines \
+  [format "cells: %d, %.0f um2 without fill, banks %.0f um2" $cells $cell_area $macro_area] \
+  [format "hold buffers: %d, %.0f um2, %.2f%% of the cell area" $hold_cells $hold_area \
+    [expr {100 * $hold_area / $cell_area}]] \
+  [format "utilization: %.1f%% of %.0f um2" [expr {100 * ($cell_area + $macro_area) / $core_area}] $core_area] \
+  "router violations: $router_violations" \
+  "antenna violations: $antenna_nets nets"
+set summary [open $reports/6_final_summary.txt w]
+puts $summary [join $lines \n]
+close $summary
+puts [join $lines \n]

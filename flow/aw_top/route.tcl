@@ -1,0 +1,130 @@
+# Top routing
+
+source $::env(FLOW_DIR)/common/views.tcl
+source $::env(FLOW_DIR)/common/checks.tcl
+
+# read the lane's view of each corner
+foreach corner [sta::scenes] {
+  read_liberty -corner $corner $::env(LANE_VIEWS)/aw_lane_$corner.lib
+}
+read_db $::env(BUILD_DIR)/5_cts.odb
+set ::clock_tree_built 1
+source $::env(FLOW_DIR)/common/constraints.tcl
+
+set reports $::env(BUILD_DIR)/reports
+file mkdir $reports
+set block [ord::get_db_block]
+
+# The lane's abstract has no antenna values, so no repair here sees the wires that cross its edge.
+# Put a diode beside each lane input and beside each gate of the top that a lane drives.
+set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+set guarded {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "aw_lane"} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[$iterm isInputSignal]} {
+      dict set guarded [$inst getName]/[[$iterm getMTerm] getName] [list $net [$iterm getAvgXY]]
+    } elseif {[$iterm isOutputSignal]} {
+      foreach load [$net getITerms] {
+        set gate [$load getInst]
+        if {[$load isInputSignal] && ![[$gate getMaster] isBlock]} {
+          dict set guarded [$gate getName]/[[$load getMTerm] getName] [list $net [$load getAvgXY]]
+        }
+      }
+    }
+  }
+}
+set count 0
+dict for {pin entry} $guarded {
+  lassign $entry net xy
+  lassign $xy found x y
+  set diode [odb::dbInst_create $block $diode_master lane_diode_$count]
+  [$diode findITerm A] connect $net
+  $diode setLocation $x $y
+  $diode setPlacementStatus PLACED
+  incr count
+}
+puts "Lane boundary diodes: $count"
+detailed_placement
+global_connect
+check_placement -verbose
+
+# Route signals on Metal2 to TopMetal1, which the floorplan blocks over the lanes, with room left
+# on the crowded lower layers.
+set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4-TopMetal1 0.15
+utl::teeStringBegin
+global_route -congestion_iterations 50 -verbose -congestion_report_file $reports/6_route_congestion.rpt
+set route_messages [utl::teeStringEnd]
+if {![regexp {\nTotal\s+(\d+)\s+(\d+)\s+([\d.]+)%\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)} $route_messages \
+  -> resource demand usage horizontal vertical overflow]} {
+  error "global_route printed no congestion table"
+}
+
+# time on the global routes
+estimate_parasitics -global_routing
+report_checks -path_delay max -scenes slow -group_path_count 10 -fields {slew cap fanout} -digits 3 \
+  > $reports/6_global_route_setup.rpt
+report_checks -path_delay min -scenes fast -group_path_count 10 -format end -digits 3 \
+  > $reports/6_global_route_hold.rpt
+set lines [list \
+  "lane boundary diodes: $count" \
+  "global route: usage $usage%, overflow $overflow (horizontal $horizontal, vertical $vertical)"]
+foreach scene {slow fast} {
+  foreach side {max min} check {setup hold} {
+    lappend lines [format "%s at %s, global-route parasitics: WNS %.3f ns, TNS %.3f ns" $check $scene \
+      [sta::time_sta_ui [sta::worst_slack_scene $scene $side]] \
+      [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $side]]]
+  }
+}
+set summary [open $reports/6_global_route_summary.txt w]
+puts $summary [join $lines \n]
+close $summary
+puts [join $lines \n]
+
+# Stop before the long detailed route when the global route is already lost.
+if {$overflow > 0} {
+  error "global route overflows by $overflow, see $reports/6_route_congestion.rpt"
+}
+
+# repair slew, load and hold on the global routes, which the diodes and real wires have moved, and
+# route the changes
+global_route -start_incremental
+repair_design
+repair_timing -hold -hold_margin 0.1 -verbose
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/6_route_congestion_repaired.rpt
+estimate_parasitics -global_routing
+set lines {}
+foreach scene {slow fast} {
+  lappend lines [format "hold at %s after repair, global-route parasitics: WNS %.3f ns, TNS %.3f ns" $scene \
+    [sta::time_sta_ui [sta::worst_slack_scene $scene min]] \
+    [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene min]]]
+}
+set summary [open $reports/6_global_route_summary.txt a]
+puts $summary [join $lines \n]
+close $summary
+puts [join $lines \n]
+
+# repair antennas on the global routes
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
+check_placement -verbose
+
+# route in detail
+detailed_route -output_drc $reports/6_route_drc.rpt -verbose 1
+
+# repair the antennas that detailed routing left, then route the new diodes in
+for {set round 1} {$round <= 2 && [check_antennas]} {incr round} {
+  repair_antennas sg13g2_antennanp -ratio_margin 20
+  check_placement -verbose
+  detailed_route -output_drc $reports/6_route_drc.rpt -verbose 1
+}
+write_db $::env(BUILD_DIR)/6_route.odb
