@@ -70,9 +70,10 @@ module aw_feedthrough (
     e_wout_data <= own_valid ? own_data : w_wout_data;
   end
 
-  // check that no two lanes drive one egress beat
+  // Check that no two lanes drive one egress beat. The check waits for the
+  // reset, since the state that it reads starts unknown.
   always_ff @(posedge clk) begin
-    if (own_valid) begin
+    if (rst_n && own_valid) begin
       assert (!w_wout_valid);
     end
   end

@@ -54,9 +54,10 @@ module aw_fwd_diff
     end
   end
 
-  // a group must be ready whenever production takes one
+  // Check that a group is ready whenever production takes one. The check
+  // waits for the reset, since the state that it reads starts unknown.
   always_ff @(posedge clk) begin
-    if (consume) begin
+    if (rst_n && consume) begin
       assert (out_valid);
     end
   end

@@ -172,12 +172,13 @@ module aw_lane_seq
   assign own_valid = egress_start || egress_on;
   assign own_sof = egress_start && (lane_index == 2'd0) && (row_index == 12'd0);
 
-  // rows never overlap, and a virtual trigger never meets a real one
+  // Check that rows never overlap and that a virtual trigger never meets a
+  // real one. The checks wait for the reset, since their state starts unknown.
   always_ff @(posedge clk) begin
-    if (start) begin
+    if (rst_n && start) begin
       assert (!busy);
     end
-    if (virtual_trigger) begin
+    if (rst_n && virtual_trigger) begin
       assert (!station_trigger);
     end
   end

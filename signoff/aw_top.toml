@@ -50,11 +50,6 @@ from = ["bus_acknowledge"]
 reason = "four-phase acknowledge from the core half, taken by two flops in the APB half"
 
 [[crossing]]
-scheme = "synchroniser"
-from = ["u_core_reset.held"]
-reason = "core reset level, taken by two flops in the APB half so that an access during a core reset completes with an error"
-
-[[crossing]]
 scheme = "qualified"
 from = ["bus_address", "bus_strobe", "apb_memory_write_data", "apb_memory_write"]
 reason = "address, strobes, write data and direction of the request (the last two under the names of the memory bus that they feed unchanged), loaded only as req rises and held until the core half has seen req fall, so they are stable whenever the synchronized req lets the core use them"
@@ -69,7 +64,7 @@ reason = "loaded before acknowledge rises and held until req falls, and taken in
 scheme = "reset"
 from = ["rst_n", "apb_rst_n"]
 modes = ["func"]
-reason = "both resets assert asynchronously and are released through two-flop reset synchronizers"
+reason = "both resets assert asynchronously and are released through two-flop reset synchronizers; rst_n also feeds the APB half's own copy of the core reset (u_apb_core_reset), a reset synchronizer on apb_clk"
 
 [[crossing]]
 scheme = "other"
