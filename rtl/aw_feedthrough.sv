@@ -70,10 +70,20 @@ module aw_feedthrough (
     e_wout_data <= own_valid ? own_data : w_wout_data;
   end
 
-  // Check that no two lanes drive one egress beat. The check waits for the
-  // reset, since the state that it reads starts unknown.
+  // Check that no two lanes drive one egress beat. The check is armed only
+  // once the reset has been seen, since the state that it reads starts
+  // unknown at power-up. The arming flop feeds nothing else, so synthesis
+  // drops it.
+  logic check_armed = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n && own_valid) begin
+    if (!rst_n) begin
+      check_armed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (check_armed && rst_n && own_valid) begin
       assert (!w_wout_valid);
     end
   end

@@ -54,10 +54,20 @@ module aw_fwd_diff
     end
   end
 
-  // Check that a group is ready whenever production takes one. The check
-  // waits for the reset, since the state that it reads starts unknown.
+  // Check that a group is ready whenever production takes one. The check is
+  // armed only once the reset has been seen, since the state that it reads
+  // starts unknown at power-up. The arming flop feeds nothing else, so
+  // synthesis drops it.
+  logic check_armed = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n && consume) begin
+    if (!rst_n) begin
+      check_armed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (check_armed && rst_n && consume) begin
       assert (out_valid);
     end
   end

@@ -173,12 +173,22 @@ module aw_lane_seq
   assign own_sof = egress_start && (lane_index == 2'd0) && (row_index == 12'd0);
 
   // Check that rows never overlap and that a virtual trigger never meets a
-  // real one. The checks wait for the reset, since their state starts unknown.
+  // real one. The checks are armed only once the reset has been seen, since
+  // their state starts unknown at power-up. The arming flop feeds nothing
+  // else, so synthesis drops it.
+  logic check_armed = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n && start) begin
+    if (!rst_n) begin
+      check_armed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (check_armed && rst_n && start) begin
       assert (!busy);
     end
-    if (rst_n && virtual_trigger) begin
+    if (check_armed && rst_n && virtual_trigger) begin
       assert (!station_trigger);
     end
   end
