@@ -21,10 +21,11 @@ listed.
 
 A serious finding breaks the function or a target. A moderate one leaves an
 outcome wrong or undecidable in a corner case, and a minor one is a false
-statement or a gap that a verifier would trip on. No testbench run or check
-exists yet, so every entry under *Covered by* is planned. When you change the
-architecture, the change is reviewed in the same way and its findings are
-added to this table.
+statement or a gap that a verifier would trip on. *Covered by* names the
+test or run that covers each finding, with the testbench's runs by their
+plusargs (see *Top-level testbench*, section Runs). An entry marked planned
+has no run yet. When you change the architecture, the change is reviewed in
+the same way and its findings are added to this table.
 
 Findings
 --------
@@ -48,7 +49,7 @@ Findings
      - Each lane stores one halo beat from either neighbour. A row is then 36
        words, the buffer holds 28 rows in 252 of the 256 words of a bank, and
        displacement is clamped to ±12 pixels in x.
-     - ``halo`` run (planned)
+     - ``halo`` run, with shifts and gradients across every stripe edge
    * - 2
      - The next field's coefficient set reaches the lanes 12 rows early
      - serious
@@ -59,8 +60,7 @@ Findings
      - Each lane holds a pending and an active set and swaps them when it
        starts output row 0. A field has at least 14 rows, and a shorter row
        count is refused with an error flag.
-     - ``fields`` run, with back-to-back 14-row fields and a 13-row setting
-       (planned)
+     - ``fields`` run, with back-to-back fields and a refused count of 13
    * - 3
      - Coefficient slots are overwritten and the mark ring is never full
      - serious
@@ -69,7 +69,8 @@ Findings
        falls.
      - The fit starts a set only when its slot is free, and a slot is freed
        when its broadcast ends. mark_ready falls when 16 sets wait.
-     - ``marks`` run, with 33 sets ahead of the raster (planned)
+     - ``marks`` run, with 49 sets ahead of the raster and the ring full with
+       16 waiting
    * - 4
      - Latency breaks on any raster-in stall
      - serious
@@ -79,8 +80,8 @@ Findings
      - The last 12 rows of a field run on the full-rate schedule, and latency
        is measured less the cycles without a raster-in transfer. Row 17
        corrects that measurement.
-     - ``stalls`` run, and the latency figures of the ``workload`` run
-       (planned)
+     - ``stalls`` runs (two seeds), and the latency figures of the
+       ``workload`` run (847 cycles, spread 0)
    * - 5
      - An APB reset leaves an access in the core half of the bridge
      - serious
@@ -91,7 +92,7 @@ Findings
        After its reset the APB half raises no req until its synchronized ack
        has been 0 for two apb_clk cycles. Row 20 adds the bound that this rule
        needs.
-     - ``apb`` run (planned)
+     - ``apb`` run, with apb_rst_n pulses during accesses and behind a fit
    * - 6
      - Reset synchronizers shift with the scan chains
      - serious
@@ -100,7 +101,9 @@ Findings
        contents.
      - In test_mode each reset net is driven from its port through a
        multiplexer placed after the synchronizers.
-     - ``make scan-sim``, with patterns that load 0 into those flops (planned)
+     - ``make scan-sim`` through all 11 chains on the clock-tree databases of
+       both levels. It passes with test_mode at 1 and fails with test_mode at
+       0, as this finding predicts.
    * - 7
      - A 2 x 2 block of banks closes off its band
      - serious
@@ -110,8 +113,8 @@ Findings
        route fails.
      - The banks stand in one column as two facing pairs, with each band open
        at both ends. The lane becomes about 1,400 x 1,150 um.
-     - The lane's first placement and global route, with its congestion map
-       in the runs/ record (planned)
+     - The lane's placement records in runs/ (*Lane placement 2* and *Lane
+       placement 3*), which route globally without overflow
    * - 8
      - Port registers have no absolute clock target
      - serious
@@ -121,8 +124,11 @@ Findings
        it.
      - Every register of the block is clocked at 4.6 to 5.0 ns at the slow
        corner.
-     - ``make flat-timing`` and sign-off's clocks check, on the first
-       clock-tree run (planned)
+     - The top's clock reports in the *Top clock trunk* and *Top route*
+       records. After routing the top's flops are at 4.595 to 4.985 ns at
+       slow, and the lane registers at 3.797 to 5.075 ns, because the lane
+       tree is not padded. The flat timing script is written and has run
+       only on placement estimates, and sign-off's clocks check is pending.
    * - 9
      - Three requesters on one single-port memory have no order
      - moderate
@@ -132,7 +138,7 @@ Findings
        The mark memory serves the fit, then the mark port, then APB, and the
        weight memory the fit, then APB. A waiting APB access holds apb_pready
        low.
-     - ``apb`` and ``marks`` runs (planned)
+     - ``apb`` and ``marks`` runs
    * - 10
      - The 0.8 ns spread of arrivals does not pass sign-off
      - moderate
@@ -140,7 +146,9 @@ Findings
        where sign-off allows 0.3 ns (0.5 ns with macros).
      - Registers on port paths are held within 0.3 ns of their clock's mean
        arrival at both corners.
-     - Sign-off's clocks check (planned)
+     - The flow's clock reports (port registers within 0.240 ns of the mean
+       at the top and 0.152 ns in the lane, after routing). Sign-off's clocks
+       check is planned.
    * - 11
      - The top can't reach 52% utilization
      - moderate
@@ -149,7 +157,8 @@ Findings
      - The memory sets the strip's height, and the lanes set the die at 52%.
        The top's figure (about 30%) is reported as measured, with its cause,
        and listed as a miss.
-     - ``scripts/check_floorplan.py`` at both levels (planned)
+     - ``scripts/check_floorplan.py``, which passes on the placed lane and
+       fails on a moved pin. Its run on the top's routed database is planned.
    * - 12
      - LANE_COLUMNS = 2 overruns the line buffer
      - moderate
@@ -167,8 +176,8 @@ Findings
      - After beat 63 of the last row each lane counts virtual beats, one a
        cycle, and triggers the last 12 rows from them. The next field's beats
        can never run ahead of them.
-     - ``stalls`` run, with pauses in the last row and the testbench's check
-       that one lane drives each egress beat (planned)
+     - ``stalls`` runs, with a 33 to 48 cycle pause in every field's last
+       row and the testbench's check that one lane drives each egress beat
    * - 14
      - An APB reset during a waiting write can write cleared data
      - moderate
@@ -180,7 +189,6 @@ Findings
        without reset, loaded only when a new req is raised, so they are stable
        until the core has seen req fall.
      - ``apb`` run, and ``make xsim`` for the registers without reset
-       (planned)
    * - 15
      - A field with fewer than 16 marks is fitted with stale offsets
      - serious
@@ -190,7 +198,7 @@ Findings
        memory contents.
      - The mark count (1 to 16) is kept with each set, and marks at or above
        it add nothing to the sums.
-     - ``marks`` run, with a short set over a full older one (planned)
+     - ``marks`` run, with sets of 1 to 16 marks over junk
    * - 16
      - The row count is not tied to its field
      - serious
@@ -201,7 +209,8 @@ Findings
        admitted only when its fit and its settings are both valid, both marks
        clear when its broadcast ends, and a settings write to a valid slot is
        refused.
-     - ``fields`` run (planned)
+     - ``fields`` run, with row counts written while the field before
+       streams
    * - 17
      - The latency measurement fails on virtual rows
      - serious
@@ -213,8 +222,7 @@ Findings
      - Subtract only the cycles without a transfer up to the lane's trigger
        or the field's last beat, whichever comes first. The interface should
        say that the 847 cycles hold for the first beat of each lane's row.
-     - ``stalls`` and ``fields`` runs, with a pause before the next field
-       and an end of input (planned)
+     - ``stalls`` and ``fields`` runs
    * - 18
      - The weight format can't hold the least-squares weights
      - serious
@@ -222,12 +230,15 @@ Findings
        of its width and height. Because v = y/4096, the weights reach 216.6
        for the v^3 term and 106.4 for v^2, against a largest weight of
        8 - 2^-12. Every field under about 3,700 rows exceeds it.
-     - Give each coefficient and axis a left shift s from 0 to 15, held in
-       weight word 160 + i and applied to the sum before saturation. The
-       1,024-row case needs s = 5. A field too short for a cubic in y is
-       fitted with those weights at 0.
-     - ``marks`` run, with a 1,024-row field checked against the model
-       (planned)
+     - Give each coefficient and axis a left shift s from 0 to 15, applied
+       to the sum before saturation. As built, the shifts sit in the registers
+       SCALE_0 to SCALE_9 (bits 3 to 0 for x, 19 to 16 for y), not in weight
+       words, so that the fit reads one weight word a cycle. The 1,024-row
+       case needs s = 5. A field too short for a cubic in y is fitted with
+       those weights at 0.
+     - ``workload`` and ``fields`` runs, whose marks lie over a 1,024-row
+       field with shifts of up to 6, and the ``marks`` run, which sets the
+       SCALE registers' unused bits
    * - 19
      - An APB reset in mid-access has an undefined outcome
      - moderate
@@ -241,7 +252,7 @@ Findings
        waiting when the reset begins takes effect only if the core grants it
        within 3 clk cycles, and the testbench accepts either value of that
        word.
-     - ``apb`` run (planned)
+     - ``apb`` run
    * - 20
      - A late ack can still complete the wrong access
      - moderate
@@ -254,7 +265,8 @@ Findings
      - The core half raises ack only while its synchronized req is high. A
        stale ack then ends within 4 clk cycles (33 ns) of req falling, before
        the APB half can leave its reset and see two cycles of ack low.
-     - ``apb`` run, with short apb_rst_n pulses at several phases (planned)
+     - ``apb`` run, with apb_rst_n pulses and accesses on the first edges
+       after them
    * - 21
      - The bridge's behaviour at the edges of a core reset is not stated
      - moderate
@@ -270,7 +282,8 @@ Findings
        rst_n fell has taken effect. An access whose setup phase is on the
        first apb_clk edge after rst_n rises is refused, one on the third or a
        later edge is served, and one on the second edge can go either way.
-     - ``core_reset`` run (planned)
+     - ``core_reset`` run, with accesses during the reset and on the first
+       edge after it
    * - 22
      - The window-clamp bound is misstated
      - minor
@@ -280,7 +293,7 @@ Findings
        \|dx_j - dx_0\| up to 4 pixels is false.
      - State the bound as -16j ≤ dx_j - dx_0 ≤ 113 - 16j (in 1/16 pixel),
        which the stated gradient of at most 1 pixel a column meets.
-     - ``halo`` run, at the steepest allowed gradient (planned)
+     - ``halo`` run
    * - 23
      - The last group's window reaches past the stored row
      - minor
@@ -293,17 +306,18 @@ Findings
        write fails.
      - Clamp the local word base to 0 to 34. Only this case moves, lx then
        stays within 128 to 176, and no dose changes.
-     - ``halo`` run, with dx = +12 pixels, pauses and the testbench's
-       collision check (planned)
+     - ``halo`` run, with 17-cycle pauses after the triggers of lanes 1 and 2
+       and the testbench's collision check
    * - 24
      - The settings check ignores the strobes
      - minor
      - Word 16s + 10 holds 256. A write of 0x0000_1F0E with apb_pstrb = 0001
        stores 270, a valid count, while bits 12 to 0 of the written data are
        7,950. The interface doesn't say which of the two is checked.
-     - Check the stored word after the strobes, because that is what the
-       lanes receive.
-     - ``apb`` run (planned)
+     - As built, a write to the low half of word 16s + 10 is accepted only
+       with all four strobes. A write with fewer completes with apb_pslverr
+       and has no effect, so the checked value is exactly the stored one.
+     - ``apb`` run, with byte strobes and the row-count rules
    * - 25
      - Some register outcomes are not stated
      - minor
@@ -316,7 +330,7 @@ Findings
        fit or valid settings. A write to a read-only register completes with
        apb_pslverr and has no effect. A flag set and cleared in the same cycle
        stays set.
-     - ``apb`` and ``marks`` runs (planned)
+     - ``apb`` and ``marks`` runs
    * - 26
      - A core reset can cut a row
      - minor
@@ -324,4 +338,5 @@ Findings
        beats have left, so the statement that no partial row is sent is false.
      - State that the row in flight is cut at the reset, and that no beat of
        it or of an earlier row is sent after the reset ends.
-     - ``core_reset`` run (planned)
+     - ``core_reset`` run, with a three-cycle rst_n pulse with bursts in
+       flight

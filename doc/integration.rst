@@ -1,7 +1,7 @@
 Madura-AW integration notes
 ===========================
 
-The warper ``aw_top`` is one hard block of 5,800.00 x 1,651.86 um that sits
+The warper ``aw_top`` is one hard block of 5,800.00 x 1,678.32 um that sits
 between the rasterizer and the blanker driver of one 1,024-beamlet column. It
 contains four placements of the hardened lane ``aw_lane`` and 19 memories, and
 runs at 120 MHz in IHP SG13G2. You place it as a macro and connect its clocks,
@@ -19,9 +19,9 @@ around it. Its signal pins are on three edges. The south edge has none.
 ==============  =====  =========  ================================================
 Interface       Edge   Layer      Position
 ==============  =====  =========  ================================================
-Raster in       west   Metal3     y = 1,533.42 to 1,644.30 um, one pin every
+Raster in       west   Metal3     y = 1,559.88 to 1,670.76 um, one pin every
                                   1.68 um, rin_valid lowest
-Warped out      east   Metal3     y = 1,535.10 to 1,644.30 um, one pin every
+Warped out      east   Metal3     y = 1,561.56 to 1,670.76 um, one pin every
                                   1.68 um, wout_valid lowest
 clk, rst_n      north  TopMetal1  centre of the edge
 Test            north  TopMetal1  east of clk and rst_n
@@ -38,12 +38,14 @@ Clocks
 ``clk`` runs at 120 MHz (8.33 ns) and ``apb_clk`` at 50 MHz (20 ns),
 asynchronous to each other. In scan shift both run at 25 MHz (40 ns).
 
-Every register of the block is clocked 4.6 to 5.0 ns after the ``clk`` pin at
-the slow corner, and no later than 5.1 ns. The rasterizer and the blanker
-driver must clock their port registers at about 5 ns as well, because the
-block exchanges data with them system-synchronously and its port budgets
-assume it. No clock tree has been built yet, so the block's insertion is a
-target and not yet a measured figure.
+The block's port registers are clocked 4.595 to 4.873 ns after the ``clk``
+pin at the slow corner (mean 4.709 ns) and 2.026 to 2.157 ns at the fast
+corner. Every register and memory clock pin inside is clocked by 5.1 ns at
+the slow corner, the latest being a lane register at 5.075 ns. The rasterizer
+and the blanker driver must clock their port registers at about 5 ns as well,
+because the block exchanges data with them system-synchronously and its port
+budgets assume it. These figures are from the routed block with extracted
+parasitics.
 
 Resets
 ------
@@ -89,9 +91,9 @@ Scan
 
 The block has 11 scan chains. Chain 2j+k is chain k of lane j (j = 0 to 3,
 k = 0 or 1), chains 8 and 9 are the top's ``clk`` chains and chain 10 its
-``apb_clk`` chain. Shift with ``scan_en`` and ``test_mode`` at 1. At the top's
-placement its three chains held 621, 622 and 96 flops. The lanes' chains are
-stitched when the lane is placed and split the lane's flops in two halves.
+``apb_clk`` chain. Shift with ``scan_en`` and ``test_mode`` at 1. The top's
+chains hold 621, 622 and 96 flops, and each lane's two chains 2,456 and 2,457.
+A shift simulation through all 11 chains passes with ``test_mode`` at 1.
 
 Power
 -----
@@ -101,58 +103,54 @@ every 30 um, VDD and VSS alternating, and run east to west across the whole
 block. Feed them at points in a regular array, as the chip's grid would, and
 not over whole straps, because the block's IR-drop analysis feeds it that
 way. The 3% static drop allowed per rail is shared as 1.5% in the top and 1.5%
-in the lanes. Static IR drop has not been analysed yet.
+in the lanes. Static IR drop has not been measured yet.
 
 Views
 -----
 
 The Makefile builds the views under ``build/``, each stage only when its
 inputs have changed. The lane's views come from its routed database, and the
-top reads them in place of the lane's netlist.
+top reads them in place of the lane's netlist. ``make signoff`` builds both
+levels and runs the sign-off command and the project's checks on them.
 
-===========  =====  ============================================  ==================  =====================
-View         Level  File                                          Target              State
-===========  =====  ============================================  ==================  =====================
-GDS          lane   build/aw_lane/aw_lane.gds                     make lane-gds       not built yet
-LEF          lane   build/aw_lane/aw_lane.lef                     make lane-views     not built yet
-Liberty      lane   build/aw_lane/aw_lane_{slow,typ,fast}.lib     make lane-views     not built yet
-Netlist      lane   build/aw_lane/6_final.v                       make lane-final     not built yet
-SPEF         lane   build/aw_lane/6_final_{slow,fast}.spef        make lane-final     not built yet
-SDC          lane   flow/sdc/aw_lane_{func,shift}.sdc, and        in the repository,  current
-                    build/aw_lane/aw_lane_{slow,typ,fast}.sdc     make lane-views
-SDC          top    flow/sdc/aw_top_{func,shift}.sdc              in the repository   current
-GDS          top    none                                          none                no target yet
-Netlist      top    none                                          none                no target yet
-SPEF         top    none                                          none                no target yet
-Flat timing  both   build/flat/final/flat_timing.rpt              make flat-timing    needs routed views
-===========  =====  ============================================  ==================  =====================
+===========  =====  =========================================  ==================  ===========================
+View         Level  File                                       Target              State
+===========  =====  =========================================  ==================  ===========================
+GDS          lane   build/aw_lane/aw_lane.gds                  make lane-gds       built
+LEF          lane   build/aw_lane/aw_lane.lef                  make lane-views     built
+Liberty      lane   build/aw_lane/aw_lane_{slow,typ,fast}.lib  make lane-views     built
+Netlist      lane   build/aw_lane/6_final.v                    make lane-final     built
+SPEF         lane   build/aw_lane/6_final_{slow,fast}.spef     make lane-final     built, fast a copy of slow
+SDC          lane   flow/sdc/aw_lane_{func,shift}.sdc, and     in the repository,  current
+                    build/aw_lane/aw_lane_{slow,typ,fast}.sdc  make lane-views
+SDC          top    flow/sdc/aw_top_{func,shift}.sdc           in the repository   current
+GDS          top    build/aw_top/6_final.gds                   make top-gds        built
+Netlist      top    build/aw_top/6_final.v                     make top-final      built
+SPEF         top    build/aw_top/6_final_{slow,fast}.spef      make top-final      built, fast a copy of slow
+Flat timing  both   build/flat/final/flat_timing.rpt           make flat-timing    not yet run on routed views
+===========  =====  =========================================  ==================  ===========================
 
-Until the lane is routed, ``make top-lane-views`` writes an abstract and
-timing views of the placed lane into ``build/aw_top/lane/``, and the top's
-synthesis and placement use those. Figures that rest on them are estimates.
-The lane's flow extracts one set of parasitics and writes it for both corners,
-so the fast SPEF is at present a copy of the slow one.
+Each level's flow extracts one nominal set of parasitics and writes it for
+both corners, so each fast SPEF is a copy of the slow one and fast-corner
+figures after routing are estimates. With ``TOP_LANE_VIEWS=placed`` the top
+reads an abstract and timing views of the placed lane instead, and figures
+that rest on them are estimates.
 
 Not closed yet
 --------------
 
-The block is not signed off. These items are open at the time of writing:
+The block is not signed off, and its RTL is frozen. The open misses are
+listed in ``signoff/pending``, and these affect integration:
 
-- The lane misses setup by 0.649 ns at placement, mostly in the wide
-  additions of the column evaluators and the row reduction, and by 2.130 ns
-  with global-route parasitics, where a select register of the row reduction
-  fans out across both 70-bit axes. A timing pass of the RTL is under way.
-- No clock tree, detailed routing or extraction has been run at either level,
-  so hold, clock insertion, the spread at the port registers, hold buffers,
-  static IR drop, DRC, LVS and antennas are not measured.
-- The top fills 19.8% of its area outside the lanes against the required
-  52%. The figure stands as measured, with its causes in the plan's Floorplan
-  section, among the open items of sign-off.
-- In the top's placement the paths from scan_en miss by 0.959 ns when the
-  flow times them in func, and the reset bypass from test_mode passes with
-  0.110 ns. With the test ports held at 0, as sign-off's func mode holds them,
-  the top has +0.495 ns at placement.
-- The top's flow stops after placement, and the full sign-off build is not yet
-  in the Makefile.
-- The testbench is still being completed. Its workload run measures
-  16.00 pixels a cycle and a latency of 847 cycles on every lane and row.
+- The lane misses setup by 1.073 ns at the slow corner after extraction
+  (1.859 ns in sign-off), in its sequencer.
+- The rst_n paths miss by 0.960 ns with the test ports held, because their
+  maximum-delay exception counts the clock on the launch side only. The
+  constraint is to be corrected.
+- DRC and LVS have not finished at either level, and static IR drop is not
+  measured.
+- Flat timing across the top and its four lanes has run only on placement
+  estimates, so the hops between lanes are not yet checked on the routed
+  views.
+- The top fills 22.1% of its area outside the lanes against the required
+  52%, for the reasons given in the plan's Floorplan section.

@@ -152,7 +152,7 @@ mark memory         fit, then mark port, then APB                mark_ready is 0
 weight memory       fit, then APB                                APB waits
 coefficient memory  fit, then broadcast, then APB                coef_valid is 0 for a lost cycle;
                                                                  APB waits
-2P line-buffer bank port A writes, port B reads                  never the same address (plan)
+line-buffer bank    port A writes, port B reads                  never the same address (plan)
 ==================  ===========================================  ==================================
 
 An APB write and a fit or mark-port write to the same memory word take

@@ -318,7 +318,7 @@ Sizes and cell counts
 ---------------------
 
 Both levels are synthesized by OpenROAD-flow-scripts for area (ABC_AREA=1),
-mapped at the slow corner, and counted again after placement. The measured
+mapped at the slow corner, and counted again after routing. The measured
 figures below replace the plan's first estimates wherever the plan sizes
 something.
 
@@ -327,28 +327,31 @@ Figure                                   Lane (``aw_lane``)         Top (``aw_to
 =======================================  =========================  =========================
 First estimate                           17,000 cells,              13,000 cells,
                                          450,000 um2                280,000 um2
-Cells at synthesis, with buffers         38,518                     9,015
-Cells at synthesis, without buffers      30,549                     8,394
-Flops                                    4,691                      1,339
-Clock gates                              115                        34
-Cell area at synthesis, without buffers  461,378 um2                131,335 um2
+Cells at synthesis, with buffers         39,715                     9,015
+Cells at synthesis, without buffers      31,697                     8,394
+Flops                                    4,913                      1,339
+Clock gates                              117                        34
+Cell area at synthesis, without buffers  476,819 um2                131,335 um2
 Plain Yosys synthesis for area           about 21,800 cells         7,225 cells
-Placed                                   41,155 instances and       11,142 cells and
-                                         996,606 um2, the four      172,201 um2, memories
+                                         (before the timing pass)
+Routed                                   45,782 cells and           13,730 cells and
+                                         745,550 um2, the four      212,189 um2, memories
                                          banks included             and lanes excluded
 Memories                                 385,067 um2 (four banks)   249,079 um2 (three)
 =======================================  =========================  =========================
 
 The flow's count is the one that sizes the floorplan, because its netlist is
-the one that is placed. The plain Yosys count of the same RTL is lower and is
-given only beside the estimates. Placement adds the scan flops' larger cells,
-the tie cells and the repair buffers.
+the one that is placed. The plain Yosys count is lower and is given only
+beside the estimates. The lane's figures are of the RTL after its timing pass,
+which split the long additions over two cycles and added 222 flops.
+Placement and routing add the scan flops' larger cells, the tie cells, the
+repair and hold buffers and, in the lane, 209 antenna diodes at the ports.
 
 With ``LANE_COLUMNS`` at 4 the block comes to
 
 .. code-block:: text
 
-   4 x 30,549 + 8,394 = 130,590 cells without buffers (flow's count)
+   4 x 31,697 + 8,394 = 135,182 cells without buffers (flow's count)
    4 x 21,800 + 7,225 = about 94,400 cells (plain Yosys count)
 
 and 19 memories, against the requirements' figure of about 81,000 cells. The
@@ -359,6 +362,24 @@ group only under a flat gradient. The parameter therefore stays at 4, which
 is the only value synthesized. No logic is added to reach a size and none of
 the function is left out to meet one, so the sizes in this plan are the
 measured ones.
+
+RTL freeze
+----------
+
+The RTL is frozen at this pass, at the commit that brings the documents up to
+date with the routed layouts. A later change to the RTL needs a reason from a
+report, a review finding or a failing test.
+
+=====================  ==================================================
+Outline at the freeze  Size
+=====================  ==================================================
+Lane (``aw_lane``)     1,400.00 x 1,357.02 um
+Die (``aw_top``)       5,800.00 x 1,678.32 um, 9,734,256 um2
+=====================  ==================================================
+
+One change is applied after the layouts were built. It touches only the
+assertions of three lane files, which are disabled during reset because they
+read state that starts unknown, and it changes no logic.
 
 Floorplan
 ---------
@@ -379,25 +400,27 @@ the scan swap, adds the four banks, divides by 0.52 and by the core width, and
 rounds up to whole rows of 3.78 um.
 
 =============================  ==============================================
-Lane                           Measured (lane placement 2)
+Lane                           Measured (lane placement 3 and lane route)
 =============================  ==============================================
-Die                            1,400.00 x 1,330.56 um
-Core                           350 rows, 1,839,076 um2
+Die                            1,400.00 x 1,357.02 um
+Core                           357 rows, 1,875,857 um2
 Utilization at the start       51.9%
-Utilization after placement    54.2% (41,155 instances, 996,606 um2 with the
+Utilization after placement    53.6%
+Utilization after routing      60.3% (45,782 cells, 745,550 um2 with the
                                banks)
 =============================  ==============================================
 
-The lane is 181 um taller than the first outline of 1,150 um. Its cells came
-to 461,378 um2 at synthesis, more than the estimate of 450,000 um2 that already
+The lane is 207 um taller than the first outline of 1,150 um. Its cells came
+to 476,819 um2 at synthesis, more than the estimate of 450,000 um2 that already
 counted scan flops, and they grow further when the flops are swapped for their
-scan twins.
+scan twins. Routing adds 1,807 hold buffers (29,508 um2).
 
-Top outline. The die is 5,800.00 x 1,651.86 um (3.51:1). Its width is
-2 x 40 + 4 x 1,400 + 3 x 40 = 5,800 um. Its height is the lane (1,330.56 um),
+Top outline. The die is 5,800.00 x 1,678.32 um (3.46:1), 9,734,256 um2. Its
+width is 2 x 40 + 4 x 1,400 + 3 x 40 = 5,800 um. Its height is the lane
+(1,357.02 um),
 the coefficient memory (191.34 um) and a band of 32 rows (121 um) under that
 memory, rounded up to whole rows, plus one row of margin at the top and the
-bottom. That makes 435 rows, and a strip 321.30 um tall above the lanes. The
+bottom. That makes 442 rows, and a strip 321.30 um tall above the lanes. The
 band holds the memory's bottom-edge pins and the buses that pass beneath it.
 With the first plan's band of about 61 um (16 rows), global routing overflowed
 and nets detoured through the channels and the south margin (run record *Top
@@ -405,15 +428,18 @@ band trial*). The die is less than 4:1 because both the lane and the band are
 taller than planned.
 
 Utilization of the top. The area outside the lanes is the die less the four
-lanes, 9,580,788 - 7,451,136 = 2,129,652 um2. The top's placed cells
-(172,201 um2) and its memories (249,079 um2) fill 19.8% of it, against about
-30% in the first plan and 52% in the requirements. A full-width strip at 52%
+lanes, 9,734,256 - 7,599,312 = 2,134,944 um2. The top's synthesized cells
+(160,380 um2) and its memories (249,079 um2) fill 19.2% of it at the
+floorplan. After routing, with its repair, clock and hold buffers, the flow
+reports 22.1% (212,189 um2 of cells and the memories over 2,090,829 um2).
+This is against about 30% in the first plan and 52% in the requirements. A
+full-width strip at 52%
 would be only about 136 um tall, less than the coefficient memory, so the top
 cannot reach 52%. It falls below the plan's 30% for three reasons:
 
-- Its logic is smaller than estimated (172,201 um2 placed against 280,000 um2).
+- Its logic is smaller than estimated (212,189 um2 routed against 280,000 um2).
 - The band under the coefficient memory is 121 um rather than about 61 um.
-- The lane is 181 um taller than planned, which lengthens the margins and
+- The lane is 207 um taller than planned, which lengthens the margins and
   channels beside the lanes.
 
 The figure is reported as measured and is not padded. It stays among the open
@@ -455,7 +481,7 @@ that drew the output row buffer east, towards the egress station, made both
 congestion and timing worse (run record *Lane region trial*).
 
 Top. The lanes stand R0 at x = 40, 1,480, 2,920 and 4,360 um on the south
-edge of the core, so each east pin faces its neighbour's west twin across a
+edge of the core (y = 3.78 to 1,360.80 um), so each east pin faces its neighbour's west twin across a
 40 um channel. The three memories hang from the north edge of the core, R0
 with their pins down: the coefficient memory at x = 2,508.00 to 3,292.48 um,
 centred over the channel between lanes 1 and 2, and the weight memory (2,081.76
@@ -468,8 +494,8 @@ register is in the north-east corner, fed from lane 3 through the east margin.
 The channels take no cells except across the corridor, where a soft blockage
 reaching two rows beyond the lane pins leaves room for repeaters. TopMetal1 is
 blocked over the lanes, which carry their grid on it. Raster in stands on the
-west edge from y = 1,644.30 um down to 1,533.42 um, and warped out on the east
-edge from y = 1,644.30 um down to 1,535.10 um, both on Metal3 at 1.68 um. The
+west edge from y = 1,670.76 um down to 1,559.88 um, and warped out on the east
+edge from y = 1,670.76 um down to 1,561.56 um, both on Metal3 at 1.68 um. The
 north pins are on every second TopMetal1 track (4.56 um). clk and rst_n are at
 the centre with the test pins east of them, the APB pins are centred over the
 weight memory and the mark pins over the mark memory.
@@ -501,8 +527,8 @@ cross the corridor on different layers.
 =========================  ==================================================  ==========  ======
 Segment                    Route                                               Pin layer   Cycles
 =========================  ==================================================  ==========  ======
-Raster-in port register    rin pins on the west edge (y = 1,533.42 to          Metal3      1
-                           1,644.30 um) to the register in the north-west
+Raster-in port register    rin pins on the west edge (y = 1,559.88 to          Metal3      1
+                           1,670.76 um) to the register in the north-west
                            corner
 West margin                port register down the 40 um margin to lane 0's     Metal3      (same)
                            w_rin pins (y = 857.96 to 967.36 um in the die)
@@ -517,7 +543,7 @@ Channel, warped out        e_wout to the next lane's w_wout, straight across   M
 East margin                lane 3's e_wout up the 40 um margin to the port     Metal5      (same)
                            register in the north-east corner
 Warped-out port register   register to the wout pins on the east edge          Metal3      1
-                           (y = 1,535.10 to 1,644.30 um)
+                           (y = 1,561.56 to 1,670.76 um)
 =========================  ==================================================  ==========  ======
 
 Raster in therefore takes 1 + (k + 1) cycles to reach lane k's station, and
@@ -557,6 +583,28 @@ lane is the window's middle less the lane's own insertion, which the lane's
 timing view gives. The top's own registers are clocked in the same
 window.
 
+The routed trees give these arrivals after the clk port at the slow corner
+(the *Lane route* and *Top route* run records):
+
+===============================  =========================  =======================
+Pins                             Arrival, min / mean / max  Off their mean, at most
+===============================  =========================  =======================
+Lane flops, from the lane's clk  2.274 / 2.520 / 2.910 ns   0.390 ns
+Lane bank clock pins, same       1.771 / 1.924 / 2.077 ns
+Lane port registers, same        2.387 / 2.516 / 2.672 ns   0.152 ns
+Lane clk pins, at the top        2.346 / 2.402 / 2.442 ns
+Lane registers, at the top       3.797 / 4.444 / 5.075 ns
+Top flops                        4.595 / 4.835 / 4.985 ns   0.240 ns
+Top port registers               4.595 / 4.709 / 4.873 ns   0.240 ns
+Top memories                     4.268 / 4.390 / 4.506 ns
+===============================  =========================  =======================
+
+Every flop and memory clock pin is within the limit of 5.1 ns. The top's
+registers sit in the window of 4.6 to 5.0 ns, and the lane registers spread
+wider (3.797 to 5.075 ns), because the lane tree is not padded and its own
+spread adds to the trunk's. The lane's bank clock pins arrive about 0.6 ns
+ahead of its flops.
+
 The memory clock pins are taken early to gain read margin. In the lane the
 bank clock pins hang on a branch of their own off the root. Registers on port
 paths are held within 0.3 ns of their clock's mean arrival at both corners,
@@ -574,8 +622,8 @@ the flops take scan_en on their scan-enable pin, because a clock gate's test
 enable already comes from the RTL. In test_mode every reset net is driven from
 its port through a multiplexer after its synchronizer. A lane has 2 chains and
 the top 3 (two on clk, one on apb_clk), 11 at the top's ports. The chains are
-stitched by location after global placement. At the top's placement its
-chains held 621, 622 and 96 flops.
+stitched by location after global placement. The lane's chains hold 2,456 and
+2,457 flops, and the top's 621, 622 and 96.
 
 Budgets
 -------
@@ -636,6 +684,18 @@ Hold on the hops between lanes is checked flat, with OCV on the trunk
 branches and lane trees that the two lanes don't share. Lanes 1 and 2 share
 only the root, so their hop has the least margin.
 
+After routing the trunk reaches the four lane clk pins at 2.346 to 2.442 ns at
+slow, within 0.096 ns of each other, and each lane adds its own 2.274 to
+2.910 ns. The top's port registers have their mean at 4.709 ns. The flat
+timing script has run only on placement estimates, so S and C are not yet
+confirmed on the routed views.
+
+The rst_n paths are timed by a maximum-delay exception of one period. Its
+input delay of 3.3 ns is counted from the propagated clock at the port, while
+its required time counts no clock, so these paths fail by 0.960 ns at the top
+with the test ports held (run record *Top route*). The exception is to be
+corrected so that both ends count the same clock.
+
 Power
 -----
 
@@ -666,6 +726,8 @@ the memories' pins, which is why the memories' Metal5 straps sit halfway
 between.
 
 The top is fed at points on TopMetal2 in a regular array, as the chip would
-feed it, never over whole straps. Both grids pass the flow's connection check,
-with every supply pin on its net and both nets connected. Static IR drop has
-not been analysed at either level yet.
+feed it, never over whole straps. Both routed grids pass the flow's
+connection check, with every supply pin on its net and both nets connected,
+and the lane's grid passes sign-off's grid check. Static IR drop is not yet
+measured. In the lane's sign-off run the power and IR-drop checks did not
+build, and the top's sign-off run had not finished in this pass.

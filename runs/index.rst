@@ -1,17 +1,24 @@
 Runs
 ====
 
-Every physical run in the table below stops at placement. Each placement run
-also routes globally, for its congestion and for a second setup figure with
-global-route parasitics. Setup is timed at the slow corner with ideal clocks.
-The first figure is with placement parasitics, and the second, where given, at
-global route. Hold, clock trees, detailed routing and DRC have not been run at
-either level. A figure marked *not kept* was measured, but its run's logs were
-overwritten before it was recorded.
+The table lists every physical run of the warper, from the first placements
+to routing and sign-off. Placement runs also route globally, for congestion
+and for a second setup figure with global-route parasitics, and time setup at
+the slow corner with ideal clocks. From the clock tree on, clocks are
+propagated and hold is timed at the fast and slow corners. Where a cell holds
+two figures, the first is at the run's own stage and the second with
+global-route parasitics, unless the cell says otherwise. A figure marked *not
+kept* was measured, but its run's logs were overwritten before it was
+recorded.
 
 The lane's area includes its four banks. The top's area is its own cells,
-without the memories and lanes, and the top's runs rest on an abstract and
-timing views of the placed lane, so their timing figures are estimates.
+without the memories and lanes. The top's runs up to its placement rest on an
+abstract and timing views of the placed lane, so their timing figures are
+estimates. Its clock tree and route use the routed lane's own views. Both
+flows extract one nominal set of parasitics for both corners, so fast-corner
+figures after routing are estimates. The DRC column gives the router's
+violations. The sign-off deck's DRC count is not known yet, because DRC and
+LVS did not finish in this pass.
 
 .. list-table::
    :header-rows: 1
@@ -69,14 +76,44 @@ timing views of the placed lane, so their timing figures are estimates.
      - `Lane region trial <lane_region_trial.rst>`__
    * - Lane placement 3, RTL timing pass
      - aw_lane
-     - pending
-     - pending
-     - pending
-     - pending
-     - pending
-     - pending
-     - pending
-     - pending
+     - placement
+     - +0.035 ns, -1.157 ns
+     - 0 ns
+     - -0.178 ns (fast, ideal clock)
+     - 0
+     - not run
+     - 1,005,299 um2 (53.6%)
+     - `Lane placement 3 <lane_placement_3.rst>`__
+   * - Lane clock tree
+     - aw_lane
+     - clock tree
+     - +0.024 ns, +0.175 ns
+     - 0 ns
+     - +0.114 ns slow, +0.080 ns fast
+     - 0
+     - not run
+     - 716,405 um2, 360 hold buffers
+     - `Lane route <lane_route.rst>`__
+   * - Lane route and final
+     - aw_lane
+     - routing, extraction, GDS, LEF, Liberty
+     - -1.073 ns slow, +1.977 ns fast (extracted)
+     - -23.3 ns
+     - -0.084 ns slow, -0.038 ns fast
+     - 0
+     - 0 router violations, 0 antenna violations
+     - 745,550 um2 (60.3%), 45,782 cells
+     - `Lane route <lane_route.rst>`__
+   * - Lane sign-off
+     - aw_lane
+     - sign-off, DRC and LVS not finished
+     - -1.859 ns (func, slow, 172 endpoints)
+     - not kept
+     - -0.041 ns (removal, rst_n)
+     - not run
+     - not finished in this pass
+     - as lane route
+     - `Lane sign-off <lane_signoff.rst>`__
    * - Top synthesis
      - aw_top
      - synthesis
@@ -127,8 +164,37 @@ timing views of the placed lane, so their timing figures are estimates.
      - not run
      - 172,201 um2 (19.8%)
      - `Top placement <top_placement.rst>`__
+   * - Top clock tree
+     - aw_top
+     - clock tree
+     - -2.317 ns, -2.243 ns (rst_n exception)
+     - -975.5 ns
+     - +0.103 ns slow, +0.052 ns fast
+     - 0
+     - not run
+     - 205,553 um2, 843 clock and 568 hold buffers
+     - `Top clock trunk <top_trunk.rst>`__
+   * - Top route and final
+     - aw_top
+     - routing, extraction, GDS
+     - -0.960 ns test ports held, -2.279 ns free (extracted)
+     - -4.337 ns held, -1,002.2 ns free
+     - +0.123 ns slow, +0.064 ns fast
+     - 0
+     - 0 router violations, 0 antenna violations
+     - 212,189 um2 (22.1%), 13,730 cells
+     - `Top route <top_route.rst>`__
+   * - Top sign-off
+     - aw_top
+     - sign-off, not finished in this pass
+     - not finished
+     - not finished
+     - not finished
+     - not run
+     - not finished in this pass
+     - as top route
+     - `Top sign-off <top_signoff.rst>`__
 
-The percentages in the area column are the utilization after placement, of
-the lane's core for the lane and of the area outside the lanes for the top.
-The lane's third placement, on the RTL with its wide additions split, is
-under way and its figures will replace the pending row.
+The percentages in the area column are the utilization, of the lane's core
+for the lane and of the area outside the lanes for the top. The open misses
+of the sign-off runs are listed in ``signoff/pending``.

@@ -1,0 +1,70 @@
+Lane sign-off
+=============
+
+The sign-off command ran on the routed lane of `Lane route <lane_route.rst>`__
+with ``signoff/aw_lane.toml`` and 7 jobs. It does not pass. Its state at
+18:43, when DRC and LVS were still running:
+
+===================================================  ==========================
+Checks                                               Result
+===================================================  ==========================
+lock, design, size, structure, crossings, antenna,   pass
+equiv, rtl, placement, grid, routing, macros,
+corners, sdc, constrained, exceptions
+bench, coverage, mutants, gatesim, power, ir         not built
+Setup and hold, slew, capacitance, fanout,           fail, below
+parasitics
+DRC, LVS                                             not finished in this pass
+===================================================  ==========================
+
+The functional checks did not build because ``signoff/aw_lane.toml`` listed
+only the lane's own banks as macros, while the bench runs the whole top with
+its two single-port memories. Both are now listed as macros, after this run.
+Without the power check the lane has no activity for its IR-drop analysis,
+so static IR drop is not measured either.
+
+Timing
+------
+
+The worst setup path at the slow corner in func is the one that the flow
+reports, 0.79 ns worse with sign-off's parasitics and derates:
+
+.. code-block:: text
+
+   Startpoint: u_lane_seq.row_count[3]$_DFFE_PN0P_
+   Endpoint: u_lane_seq.row_slot[3]$_DFFE_PN1P_
+                                          -1.8589   slack (VIOLATED)
+
+172 endpoints fail, all in the control logic of ``u_lane_seq`` that
+placement put in the odd bank band. Their nets detour round a bank, about
+1.2 ns more than the global router estimated. The removal check from rst_n
+into ``u_reset_sync.meta`` fails by 0.041 ns.
+
+Electrical checks:
+
+=============================  ==========================================
+Check                          Result
+=============================  ==========================================
+Slew, slow                     82 pins, worst 3.2 ns against 2.507 ns
+Slew, typ                      18 bank A_DIN pins, 0.63 ns against 0.476 ns
+Capacitance                    6 pins, worst 467.5 fF against 300 fF
+Fanout                         16 against 8, on two gated-clock root nets
+Clock slew, typ                164 ps against 150 ps, on one pin
+=============================  ==========================================
+
+The parasitics check found 200 of 45,544 nets only partly annotated. These
+are the nets of the port diodes, whose instance names carried brackets. route.tcl now names the diodes without
+brackets, which takes effect on the next route.
+
+Next
+----
+
+- Keep ``u_lane_seq`` out of the bank bands and repair setup on extracted
+  parasitics.
+- Repair the slew, capacitance and fanout misses, and the removal check of
+  the reset synchronizer.
+- Run sign-off again with the top's memories listed, so that bench,
+  coverage, mutants, gate simulation, power and IR drop run.
+- Let DRC and LVS finish.
+
+The open misses are listed in ``signoff/pending``.
