@@ -27,7 +27,7 @@ LANE_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
   $(foreach macro,$(LANE_MACROS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(macro).lef)
 
 .PHONY: lane lane-synth lane-floorplan lane-pdn lane-place lane-report lane-picture lane-clean
-.PHONY: lane-cts lane-route lane-final lane-gds lane-views lane-route-picture
+.PHONY: lane-cts lane-route lane-final lane-gds lane-views lane-route-picture lane-eco
 
 lane: lane-picture lane-gds lane-views lane-route-picture
 
@@ -99,6 +99,15 @@ lane-final: lane-route
 	$(STAGE) $(LANE_BUILD)/6_final.odb $(LANE_BUILD)/6_route.odb $(LANE_SDC) \
 	  flow/aw_lane/final.tcl flow/common/arrivals.tcl $(LANE_COMMON) -- \
 	  $(LANE_OPENROAD) flow/aw_lane/final.tcl
+
+# Patch the routed lane against its extracted wires and route the changes. The scratch folder
+# keeps the extracted parasitics from before and after.
+LANE_ECO_DIR := build/lane_eco
+
+lane-eco: lane-final
+	$(STAGE) $(LANE_BUILD)/7_eco.odb $(LANE_BUILD)/6_final.odb $(LANE_SDC) \
+	  flow/aw_lane/eco.tcl $(LANE_COMMON) -- \
+	  env ECO_DIR=$(LANE_ECO_DIR) $(LANE_OPENROAD) flow/aw_lane/eco.tcl
 
 # stream the layout with the kit's cells and banks
 LANE_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2

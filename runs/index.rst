@@ -114,6 +114,16 @@ LVS did not finish in this pass.
      - not finished in this pass
      - as lane route
      - `Lane sign-off <lane_signoff.rst>`__
+   * - Lane post-route ECO
+     - aw_lane
+     - repair done, detailed routing stopped (DRT-1010)
+     - -0.699 ns (repair estimate, unrouted), from -1.859 ns
+     - not run
+     - +0.053 ns slow (estimate)
+     - not run
+     - not reached
+     - 21 cells added, 40 resized
+     - `Lane ECO <lane_eco.rst>`__
    * - Top synthesis
      - aw_top
      - synthesis

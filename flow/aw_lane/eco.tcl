@@ -1,0 +1,302 @@
+# Lane post-route ECO
+
+source $::env(FLOW_DIR)/common/views.tcl
+source $::env(FLOW_DIR)/common/checks.tcl
+read_db $::env(BUILD_DIR)/6_final.odb
+set ::clock_tree_built 1
+source $::env(FLOW_DIR)/common/constraints.tcl
+
+set reports $::env(BUILD_DIR)/reports
+set scratch $::env(ECO_DIR)
+file mkdir $reports $scratch
+set block [ord::get_db_block]
+
+# Extract once at nominal, then time slow with capacitance up 12% and fast with it down 12%, as
+# sign-off does. The flow's final report reads the nominal file at both corners, so it is 0.8 ns
+# optimistic on setup at slow and optimistic on hold at fast.
+proc extract_both_corners {prefix} {
+  global platform_dir
+  define_process_corner -ext_model_index 0 nominal
+  extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
+  write_spef $prefix.spef
+  set source [open $prefix.spef]
+  set text [read $source]
+  close $source
+  foreach corner {slow fast} unit {1.12 0.88} {
+    set spef [open ${prefix}_$corner.spef w]
+    puts -nonewline $spef [regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $unit PF"]
+    close $spef
+    read_spef -corner $corner ${prefix}_$corner.spef
+  }
+}
+
+# count the distinct pins that break each limit at either corner
+proc count_violators {} {
+  utl::teeStringBegin
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+  set text [utl::teeStringEnd]
+  set pins {slew {} capacitance {} fanout {}}
+  set check ""
+  foreach line [split $text \n] {
+    if {[regexp {^max (slew|capacitance|fanout)} $line -> found]} {
+      set check $found
+    } elseif {$check ne "" && [regexp {^(\S+)\s.*\(VIOLATED\)} $line -> pin]} {
+      dict lappend pins $check $pin
+    }
+  }
+  return [lmap check {slew capacitance fanout} {llength [lsort -unique [dict get $pins $check]]}]
+}
+
+proc timing_figures {} {
+  set figures {}
+  foreach scene {slow fast} {
+    foreach side {max min} {
+      lappend figures [sta::time_sta_ui [sta::worst_slack_scene $scene $side]] \
+        [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $side]]
+    }
+  }
+  return [concat $figures [count_violators]]
+}
+
+# time the routed lane as it stands
+extract_both_corners $scratch/6_final
+set before [timing_figures]
+puts "Before the ECO: $before"
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/7_eco_electrical_before.rpt
+
+# note each cell and each net's pins, to find what the edits touch
+set old_cells [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isFiller]} {
+    continue
+  }
+  dict set old_cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  return [lsort $pins]
+}
+set old_nets [dict create]
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set old_nets [$net getName] [net_pins $net]
+  }
+}
+
+remove_fillers
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4-Metal5 0.15
+global_route -start_incremental
+
+# Split a clock net that drives more loads than the fanout limit. The root buffer gets a twin on
+# the same input, so both halves keep the tree's latency, and the twin takes the loads to the east.
+proc split_clock_net {root_name} {
+  set block [ord::get_db_block]
+  set root [$block findInst $root_name]
+  set net [[$root findITerm X] getNet]
+  set name [$net getName]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend loads [list $x $y $iterm]
+    }
+  }
+  set loads [lsort -integer -index 0 $loads]
+  set moved [lrange $loads [expr {[llength $loads] / 2}] end]
+  set twin [odb::dbInst_create $block [$root getMaster] [$root getName]_east]
+  set twin_net [odb::dbNet_create $block ${name}_east]
+  $twin_net setSigType CLOCK
+  [$twin findITerm A] connect [[$root findITerm A] getNet]
+  [$twin findITerm X] connect $twin_net
+  set x_sum 0
+  set y_sum 0
+  foreach load $moved {
+    lassign $load x y iterm
+    $iterm disconnect
+    $iterm connect $twin_net
+    incr x_sum $x
+    incr y_sum $y
+  }
+  $twin setLocation [expr {$x_sum / [llength $moved]}] [expr {$y_sum / [llength $moved]}]
+  $twin setPlacementStatus PLACED
+  puts "Split $name: [llength $moved] of [llength $loads] loads onto [$twin getName]"
+}
+split_clock_net clkbuf_0_u_feedthrough.rin_clk
+split_clock_net clkbuf_0_u_feedthrough.u_wout_gate.gated_clk
+
+# Repair slew and capacitance with a margin of 25%, because the banks' data pins allow 0.476 ns
+# at the typical corner against 0.595 ns at the slow one, and only those two corners are loaded.
+repair_design -slew_margin 25 -cap_margin 10 -verbose
+
+repair_timing -setup -setup_margin 0.1 -verbose
+repair_timing -hold -hold_margin 0.03 -verbose
+
+
+# Legalize new and resized cells only, with every other cell locked where it stands.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $old_cells $name]} {
+    continue
+  }
+  if {[lindex [dict get $old_cells $name] 0] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# count the cells added, removed, resized and moved
+set added 0
+set resized 0
+set moved 0
+set touched_cells {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $old_cells $name]} {
+    incr added
+    lappend touched_cells $inst
+    continue
+  }
+  lassign [dict get $old_cells $name] master x y
+  if {$master ne [[$inst getMaster] getName]} {
+    incr resized
+    lappend touched_cells $inst
+  } elseif {[list $x $y] ne [$inst getLocation]} {
+    incr moved
+    lappend touched_cells $inst
+  }
+}
+set removed 0
+dict for {name cell} $old_cells {
+  if {[$block findInst $name] eq "NULL"} {
+    incr removed
+  }
+}
+puts "Cells added $added, removed $removed, resized $resized, moved $moved"
+
+# Drop the wires of every net whose pins changed or moved, so that the router builds them anew.
+set touched_nets [dict create]
+foreach inst $touched_cells {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched_nets [$net getName] $net
+    }
+  }
+}
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$net isSpecial] || [dict exists $touched_nets $name]} {
+    continue
+  }
+  if {![dict exists $old_nets $name] || [dict get $old_nets $name] ne [net_pins $net]} {
+    dict set touched_nets $name $net
+  }
+}
+# Drop the nets of the banks and the ports as well. Their old wires end on the pins with oblique
+# stubs, which the detailed router refuses to read back (DRT-1010).
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net ne "NULL" && ![$net isSpecial]} {
+    dict set touched_nets [$net getName] $net
+  }
+}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched_nets [$net getName] $net
+    }
+  }
+}
+set unwired 0
+dict for {name net} $touched_nets {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr unwired
+  }
+}
+puts "Nets touched [dict size $touched_nets], wires dropped $unwired"
+
+global_route -end_incremental -verbose -congestion_report_file $scratch/7_eco_congestion.rpt
+
+# Route in detail, then repair and reroute what antennas the new wires break. Antennas are not
+# repaired on the global routes, because a diode there would land on nets whose wires are kept.
+detailed_route -output_drc $reports/7_eco_drc.rpt -verbose 1
+for {set round 1} {$round <= 2 && [check_antennas]} {incr round} {
+  repair_antennas sg13g2_antennanp
+  detailed_route -output_drc $reports/7_eco_drc.rpt -verbose 1
+}
+
+# Fill with plain cells only, because the decap cells break Metal1 spacing next to routes.
+filler_placement {sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_placement -verbose
+check_supplies
+
+utl::teeStringBegin
+check_antennas -report_file $reports/7_eco_antenna.rpt
+set antenna_messages [utl::teeStringEnd]
+if {![regexp {Found (\d+) net violations} $antenna_messages -> antenna_nets]} {
+  set antenna_nets 0
+}
+
+# write the database, layout and netlist before extraction, which drops the router's patches
+write_db $::env(BUILD_DIR)/7_eco.odb
+write_def $::env(BUILD_DIR)/7_eco.def
+write_verilog $::env(BUILD_DIR)/7_eco.v
+
+# time the patched lane on its own extracted wires
+extract_both_corners $scratch/7_eco
+set after [timing_figures]
+puts "After the ECO: $after"
+foreach scene {slow fast} {
+  report_checks -path_delay max -scenes $scene -group_path_count 10 -fields {slew cap fanout} -digits 3 \
+    > $reports/7_eco_setup_$scene.rpt
+  report_checks -path_delay min -scenes $scene -group_path_count 10 -fields {slew cap fanout} -digits 3 \
+    > $reports/7_eco_hold_$scene.rpt
+}
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/7_eco_electrical.rpt
+
+# sum up against the routed lane
+set drc [open $reports/7_eco_drc.rpt]
+set router_violations [regexp -all -line {^\s*violation type} [read $drc]]
+close $drc
+set labels {
+  "setup WNS at slow (ns)" "setup TNS at slow (ns)" "hold WNS at slow (ns)" "hold TNS at slow (ns)"
+  "setup WNS at fast (ns)" "setup TNS at fast (ns)" "hold WNS at fast (ns)" "hold TNS at fast (ns)"
+  "slew violations" "capacitance violations" "fanout violations"
+}
+set lines [list "parasitics: extracted with IHP_rcx_patterns.rules, capacitance x1.12 at slow and x0.88 at fast" \
+  [format "%-26s %10s %10s" "" 6_final 7_eco]]
+foreach label $labels old $before new $after {
+  if {[string is integer $old]} {
+    lappend lines [format "%-26s %10d %10d" $label $old $new]
+  } else {
+    lappend lines [format "%-26s %10.3f %10.3f" $label $old $new]
+  }
+}
+lappend lines \
+  "router violations: $router_violations" \
+  "antenna violations: $antenna_nets nets" \
+  "cells added $added, removed $removed, resized $resized, moved $moved" \
+  "nets rerouted: [dict size $touched_nets]"
+set summary [open $reports/7_eco_summary.txt w]
+puts $summary [join $lines \n]
+close $summary
+puts [join $lines \n]
