@@ -17,8 +17,9 @@ abstract and timing views of the placed lane, so their timing figures are
 estimates. Its clock tree and route use the routed lane's own views. Both
 flows extract one nominal set of parasitics for both corners, so fast-corner
 figures after routing are estimates. The DRC column gives the router's
-violations. The sign-off deck's DRC count is not known yet, because DRC and
-LVS did not finish in this pass.
+violations. The sign-off deck's DRC count is known only for the lane's main
+deck (no marker), because the extra rules and the top's DRC and LVS did not
+finish in this pass.
 
 .. list-table::
    :header-rows: 1
@@ -106,7 +107,7 @@ LVS did not finish in this pass.
      - `Lane route <lane_route.rst>`__
    * - Lane sign-off
      - aw_lane
-     - sign-off, DRC and LVS not finished
+     - sign-off, LVS pass, DRC main deck 0 markers, extra rules not finished
      - -1.859 ns (func, slow, 172 endpoints)
      - not kept
      - -0.041 ns (removal, rst_n)
@@ -196,10 +197,10 @@ LVS did not finish in this pass.
      - `Top route <top_route.rst>`__
    * - Top sign-off
      - aw_top
-     - sign-off, not finished in this pass
-     - not finished
-     - not finished
-     - not finished
+     - sign-off, DRC and LVS not finished
+     - -0.352 ns (func, slow, 3 endpoints, after the reset bound fix)
+     - -0.67 ns
+     - pass
      - not run
      - not finished in this pass
      - as top route

@@ -2,8 +2,9 @@ Lane sign-off
 =============
 
 The sign-off command ran on the routed lane of `Lane route <lane_route.rst>`__
-with ``signoff/aw_lane.toml`` and 7 jobs. It does not pass. Its state at
-18:43, when DRC and LVS were still running:
+with ``signoff/aw_lane.toml`` and 7 jobs. It does not pass. The run's process
+ended with its session before DRC finished, so it wrote no verdict. Its
+results as logged:
 
 ===================================================  ==========================
 Checks                                               Result
@@ -14,7 +15,8 @@ corners, sdc, constrained, exceptions
 bench, coverage, mutants, gatesim, power, ir         not built
 Setup and hold, slew, capacitance, fanout,           fail, below
 parasitics
-DRC, LVS                                             not finished in this pass
+LVS                                                  pass, 10 of 10 items
+DRC                                                  not finished in this pass
 ===================================================  ==========================
 
 The functional checks did not build because ``signoff/aw_lane.toml`` listed
@@ -55,6 +57,20 @@ Clock slew, typ                164 ps against 150 ps, on one pin
 The parasitics check found 200 of 45,544 nets only partly annotated. These
 are the nets of the port diodes, whose instance names carried brackets. route.tcl now names the diodes without
 brackets, which takes effect on the next route.
+
+Second run of the remaining checks
+----------------------------------
+
+After the macro entries were added, the checks that had not built or had not
+finished were run on their own (``--only drc,bench,coverage,gatesim,power,ir``)
+on the same layout. The bench passed (4 of 4 items, the lane tested in each of
+the four places of the top's bench) and coverage passed. Gate simulation,
+power, IR drop and DRC had not finished when this record was written.
+
+The first run's DRC had finished its main deck before it stopped: the front-
+and back-end rules of the tiled run reported no marker, and so did the first
+two of the six groups of extra rules. The other four groups were not run to
+the end.
 
 Next
 ----

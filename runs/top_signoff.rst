@@ -2,41 +2,102 @@ Top sign-off
 ============
 
 The sign-off command was started on the routed top of `Top route
-<top_route.rst>`__ with ``signoff/aw_top.toml`` and 4 jobs. It had not
-finished in this pass, so its verdict, timing with sign-off's parasitics,
-IR drop, DRC and LVS are not known. The misses known from the flow are in
-``signoff/pending``.
+<top_route.rst>`__ with ``signoff/aw_top.toml``. The run's process ended with
+its session while DRC was running, so it wrote no verdict. Its results as
+logged:
 
-The function checks were run on their own with the same configuration, and
-their results stand:
+===================================================  ===========================
+Checks                                               Result
+===================================================  ===========================
+lock, size, design, equiv, structure, antenna,       pass
+grid, parasitics, placement, power, routing,
+coverage, clocks, constrained, exceptions, sdc,
+macros, ir, bench, corners
+crossings                                            fail, a stale entry
+electrical                                           fail, below
+slack                                                fail, the reset bound
+gatesim                                              fail, 0 of 16
+DRC, LVS, rtl, levels, goals, record                 not finished
+===================================================  ===========================
+
+Causes and fixes
+----------------
+
+Three of the failures were in the constraints, the configuration and the RTL's
+assertions, not in the layout, and each was fixed and checked again on the same
+layout with ``--only``:
+
+- Crossings. ``synchroniser/u_core_reset.held`` matched nothing, because the
+  APB half now takes its copy of the core reset through a reset synchronizer
+  of its own (``u_apb_core_reset``), which the reset entry covers. The entry
+  was removed. Crossings then passed, 8 of 8.
+- Slack. ``rst_n`` to ``u_apb_core_reset.meta`` failed recovery by 1.034 ns
+  and ``rst_n`` to a gate failed setup by 0.395 ns. The resets' input delay
+  counts from the mean clock arrival, about 4.8 ns once the tree exists, and
+  their bound of one period left 0.33 ns for the path. The bound now counts
+  two periods, which leaves one period for the assertion to reach every
+  synchronizer. The reset paths then passed.
+- Gate simulation. The lane's RTL assertions fired at the first clock edge
+  from random starts, before the reset reached the lane:
+
+  .. code-block:: text
+
+     [4000] %Error: aw_feedthrough.sv:76: Assertion failed in aw_tb.dut.u_u_lane1.u_feedthrough: 'assert' failed.
+
+  Holding them off while the reset is low was not enough from every start, so
+  each check is now armed by a flop that starts at 0 and is set once the reset
+  has been seen. The flop feeds nothing else, so synthesis drops it. Gate
+  simulation then passed, 16 of 16.
+
+================================  ============================  =================================
+Check                             First run                     After the fixes
+================================  ============================  =================================
+crossings                         8 of 9                        8 of 8
+slack, setup at slow (func)       -0.395 ns (reset path)        -0.352 ns, 3 endpoints
+slack, recovery at slow (func)    -1.034 ns                     pass
+gatesim                           0 of 16                       16 of 16
+rtl                               not finished                  pass, 6 of 6
+================================  ============================  =================================
+
+What remains in timing is the fit's y multiplier, 0.352 ns short at the slow
+corner on 3 endpoints (``u_fit.u_mac_y.operand_offset`` to ``partial_low``).
+
+Electrical checks, in both modes:
+
+=============================  ==================================================
+Check                          Result
+=============================  ==================================================
+Slew, slow                     5 memory data pins, worst 0.675 ns against 0.595 ns
+                               at ``u_coef_mem`` A_DIN[2]
+Capacitance                    8 pins, worst 1,298 fF against 1,200 fF; one at typ,
+                               318 fF against 300 fF
+Fanout                         25 and 16 against 8, on two clock taps
+=============================  ==================================================
+
+The tree script now gives every cluster's tap net its own leaf tree, which
+removed the fanout of 25 in a scratch run of the tree stage. It has not been
+through routing.
+
+Function checks
+---------------
 
 ================  ======  ================================================
 Check             Result  Figures
 ================  ======  ================================================
-lock, design      pass    
 bench             pass    12 of 12 items, 8 runs, 16.00 pixels a cycle,
                           847 cycles of latency on every lane, spread 0
 coverage          pass    lines 99.1%, branches 98.7%
 mutants           open    25 of 30 caught (83%, at least 85%), control
                           mutants 20 of 20
+gatesim           pass    16 of 16, after the assertion fix
 ================  ======  ================================================
 
-The sign-off tool's own line for the mutants:
-
-.. code-block:: text
-
-   83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent, 1 set aside)
-
-The five survivors were each shown to change no port: with every mutant the
-port traces equal the unmutated design's in all eight runs and under short
-rst_n pulses in mid-stream. The reasons are given per mutant in
-``signoff/pending``. The twenty-fifth mutant was caught by a field whose
-coefficients sit on a 1/16 pixel step, written over the fit through APB,
-which raised the figure from 24 of 30 (80%).
+The five surviving mutants were each shown to change no port. The reasons are
+in ``signoff/pending``.
 
 Not checked
 -----------
 
-Setup and hold with sign-off's parasitics, port budgets, slew, capacitance,
-fanout, the grid, static IR drop, DRC and LVS of the top are not finished in
-this pass.
+DRC and LVS of the top, the levels check (which needs a whole lane run) and
+the record of figures did not finish in this pass. A second run of DRC, LVS,
+levels and goals was still running when this record was written.

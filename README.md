@@ -11,7 +11,7 @@ Madura-AW sits between the rasterizer and the blanker driver of one 1,024-beamle
 | Throughput | 16 pixels a cycle | 16.00 | bench, workload run |
 | Latency, raster in to warped out | at most 848 cycles, equal on all four lanes | 847 cycles, spread 0 | bench, workload run |
 | Setup, lane, routed and extracted | clean | -1.073 ns at slow in the flow (TNS -23.3 ns), -1.859 ns in sign-off on 172 endpoints | lane route, lane sign-off |
-| Setup, top, routed and extracted | clean | -0.960 ns at slow with the test ports held, -2.279 ns with them free | top route |
+| Setup, top, routed and extracted | clean | -0.352 ns at slow on 3 endpoints in the fit's y multiplier (sign-off, func); -0.960 ns before the reset bound was corrected | top sign-off, top route |
 | Hold, lane | clean | -0.084 ns slow, -0.038 ns fast (rst_n into the reset synchronizer) | lane route |
 | Hold, top | clean | +0.123 ns slow, +0.064 ns fast | top route |
 | Flat setup and hold across both levels | clean | not run on routed views | |
@@ -24,7 +24,7 @@ Madura-AW sits between the rasterizer and the blanker driver of one 1,024-beamle
 | Channels between lanes | at most 40 um | 40 um | top route |
 | Size | about 81,000 cells and 19 memories | 135,182 cells without buffers, 19 memories | lane and top synthesis |
 | Router violations | 0 | 0 in the lane and the top | lane route, top route |
-| DRC and LVS | clean, no waiver | not finished in this pass | lane sign-off, top sign-off |
+| DRC and LVS | clean, no waiver | lane: LVS pass, DRC main deck no marker, extra rules not finished; top: not finished | lane sign-off, top sign-off |
 | Mutants caught | at least 85% | 83% (25 of 30) | top sign-off |
 
 The physical figures come from the flows of commit 2a57a71 on the RTL of commit 2a7fae5, and the runs are listed in [runs/index.rst](runs/index.rst). The bench and mutant figures come from sign-off's function checks on the top. The top's figures after routing rest on the routed lane's own LEF and Liberty.
@@ -41,8 +41,8 @@ Open (see `signoff/pending`):
 
 - The lane misses setup after extraction by 1.073 ns in the flow and 1.859 ns in sign-off, in control logic of `u_lane_seq` that was placed in the odd bank band.
 - The lane misses the removal check from rst_n into its reset synchronizer, and has slew, capacitance and fanout misses in sign-off.
-- The top's rst_n paths miss by 0.960 ns with the test ports held, because their maximum-delay exception counts the clock insertion on the launch side only.
-- The lane's bench, coverage, mutants, gate simulation, power and IR-drop checks did not build in its sign-off run, and DRC and LVS did not finish at either level.
+- The top misses setup by 0.352 ns at the slow corner on 3 endpoints in the fit's y multiplier. Its rst_n paths missed by 0.960 ns until the reset bound in the func constraints was made to count from the budget point that follows the tree.
+- No whole sign-off run finished on either level in this pass. The first whole runs stopped before DRC, and the remaining checks were run on their own. The lane's bench and coverage then passed, and the top's crossings, rtl, equivalence and gate simulation (16 of 16) passed. See the sign-off records in `runs/` for DRC and LVS.
 - Mutants are caught at 83% against 85%. The five survivors were shown to change no port.
 - The top fills 22.1% of its area outside the lanes (19.2% at the floorplan) against the required 52%, because the strip's height is set by the coefficient memory.
 - The flat timing script has run only on placement estimates, where it fails as expected with ideal clocks.
