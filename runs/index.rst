@@ -206,6 +206,9 @@ finish in this pass.
      - as top route
      - `Top sign-off <top_signoff.rst>`__
 
+The flat timing of both levels on the routed views is recorded in `Flat
+timing <flat_timing.rst>`__.
+
 The percentages in the area column are the utilization, of the lane's core
 for the lane and of the area outside the lanes for the top. The open misses
 of the sign-off runs are listed in ``signoff/pending``.

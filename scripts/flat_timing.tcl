@@ -106,8 +106,9 @@ foreach lane $lanes {
 }
 
 # Count the drivers left without parasitics. An output that drives no load,
-# such as a write port's read data, has no wire to extract and is passed. A
-# driver that cannot be found again by its name counts as unannotated.
+# such as a write port's read data or a clock tree's dummy load cell, has no
+# wire to extract and is passed. A driver that cannot be found again by its
+# name counts as unannotated.
 sta::redirect_string_begin
 report_parasitic_annotation -report_unannotated
 set annotation [sta::redirect_string_end]
@@ -122,10 +123,12 @@ foreach line [split $annotation "\n"] {
     set driver [get_ports -quiet $name]
   }
   set net [get_nets -quiet -of_objects $driver]
+  set loads 0
   if {[llength $net]} {
-    set ends [expr {[llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]]}]
+    set loads [expr {[llength [get_pins -quiet -of_objects $net -filter "direction == input"]] \
+      + [llength [get_ports -quiet -of_objects $net -filter "direction == output"]]}]
   }
-  if {[llength $driver] && (![llength $net] || $ends == 1)} {
+  if {[llength $driver] && $loads == 0} {
     incr loadless
   } else {
     incr unannotated

@@ -1,0 +1,50 @@
+Flat timing, routed views
+=========================
+
+``make flat-timing FLAT_SESSIONS="func-slow func-fast"`` read both levels'
+final netlists, the top's extracted parasitics and the lane's for each of the
+four instances, with propagated clocks and the func constraints. The shift
+sessions were not run in this pass.
+
+The first attempt stopped before timing anything:
+
+.. code-block:: text
+
+   flat timing: 1148 unannotated and 0 partially annotated nets, 512 outputs without load
+   flat timing: FAILED: 1148 nets without parasitics and 0 partly annotated
+
+The 1,148 nets are the outputs of the clock tree's dummy load cells
+(``clkload*``), which drive nothing. The script counted a net as loadless only
+when the driver was its only pin. It now counts the net's input pins and output
+ports, so such an output passes like a write port's unused read data, and the
+run went on:
+
+.. code-block:: text
+
+   flat timing: 0 unannotated and 0 partially annotated nets, 1660 outputs without load
+
+==========================================  ==================  ==================
+Figure                                      func, slow          func, fast
+==========================================  ==================  ==================
+Setup WNS                                   -1.073 ns (137)     +2.490 ns
+Hold WNS                                    +0.077 ns           +0.021 ns
+Least hop hold (lane 3 to the top)          +0.594 ns           +0.350 ns
+Hop hold, lane 1 to lane 2 (raster in)      +2.537 ns           +1.027 ns
+Latest clock insertion                      5.342 ns            2.536 ns
+Port-register arrivals, offset and spread   0.164, 0.278 ns     0.071, 0.131 ns
+==========================================  ==================  ==================
+
+.. code-block:: text
+
+   MISS func-slow: setup WNS -1.073 ns, 137 endpoints
+   MISS func-slow: insertion 5.342 ns at u_lane3/u_line_buf.g_bank[2].address[7]$_DFF_P_/CLK
+   FLAT TIMING FAIL
+
+The setup miss is the lane's own path (see the lane sign-off record). Every
+hop holds at both corners, with the least margin from lane 3 into the top's
+warped-out register. The insertion limit of 5.1 ns is missed by 0.24 ns at the
+latest lane registers, because the trunk aimed each lane's latest register at
+5.0 ns by midpoint arrivals, while the check takes late, derated arrivals. The
+next trunk should aim about 0.25 ns earlier. Both levels extract one nominal
+set of parasitics, so these figures do not carry sign-off's scaling of
+capacitance by corner.

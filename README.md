@@ -14,7 +14,7 @@ Madura-AW sits between the rasterizer and the blanker driver of one 1,024-beamle
 | Setup, top, routed and extracted | clean | -0.352 ns at slow on 3 endpoints in the fit's y multiplier (sign-off, func); -0.960 ns before the reset bound was corrected | top sign-off, top route |
 | Hold, lane | clean | -0.084 ns slow, -0.038 ns fast (rst_n into the reset synchronizer) | lane route |
 | Hold, top | clean | +0.123 ns slow, +0.064 ns fast | top route |
-| Flat setup and hold across both levels | clean | not run on routed views | |
+| Flat setup and hold across both levels | clean | func: setup -1.073 ns slow (137 endpoints), hold +0.077 ns slow and +0.021 ns fast, every hop held; latest insertion 5.342 ns | flat timing |
 | Clock insertion, clk port to every flop and memory clock pin | at most 5.1 ns | top flops 4.595 to 4.985 ns, lane registers 3.797 to 5.075 ns, memories 4.268 to 4.506 ns (slow) | top route |
 | Spread of arrivals at port registers | at most 0.8 ns | top 0.278 ns, lane 0.285 ns (slow) | top route, lane route |
 | Hold buffers | under 10% of cell area | lane 3.96% (routed), top 4.25% (clock tree) | lane route, `make hold-check` |
