@@ -15,7 +15,7 @@ Madura-AW sits between the rasterizer and the blanker driver of one 1,024-beamle
 | Hold, lane | clean | -0.084 ns slow, -0.038 ns fast (rst_n into the reset synchronizer) | lane route |
 | Hold, top | clean | +0.123 ns slow, +0.064 ns fast | top route |
 | Flat setup and hold across both levels | clean | func: setup -1.073 ns slow (137 endpoints), hold +0.077 ns slow and +0.021 ns fast, every hop held; latest insertion 5.342 ns | flat timing |
-| Clock insertion, clk port to every flop and memory clock pin | at most 5.1 ns | top flops 4.595 to 4.985 ns, lane registers 3.797 to 5.075 ns, memories 4.268 to 4.506 ns (slow) | top route |
+| Clock insertion, clk port to every flop and memory clock pin | at most 5.1 ns | 5.342 ns at the latest lane register in flat timing (late, derated); the top's own flow gave top flops 4.595 to 4.985 ns and lane registers 3.797 to 5.075 ns by midpoint arrival (slow) | flat timing, top route |
 | Spread of arrivals at port registers | at most 0.8 ns | top 0.278 ns, lane 0.285 ns (slow) | top route, lane route |
 | Hold buffers | under 10% of cell area | lane 3.96% (routed), top 4.25% (clock tree) | lane route, `make hold-check` |
 | Static IR drop | 1.5% in the lane and 1.5% in the top | not measured | |
@@ -35,7 +35,7 @@ The RTL is frozen at the commit that contains this update. A later change to it 
 
 ## Status
 
-The design is not signed off. Both levels are routed to GDS with no router or antenna violations, the lane's LEF and per-corner Liberty are built, and the testbench passes all eight runs with 16.00 pixels a cycle and 847 cycles of latency on every lane. Clock insertion, the spread at the port registers and the hold-buffer share meet their targets. The project's own checks pass: `make xsim`, `make scan-sim` on the clock-tree databases of both levels, `make hold-check`, and `scripts/check_floorplan.py` on the placed lane.
+The design is not signed off. Both levels are routed to GDS with no router or antenna violations, the lane's LEF and per-corner Liberty are built, and the testbench passes all eight runs with 16.00 pixels a cycle and 847 cycles of latency on every lane. The spread at the port registers and the hold-buffer share meet their targets, and every hop between lanes holds in flat timing. Clock insertion misses 5.1 ns by 0.24 ns at the latest lane registers in flat timing. The project's own checks pass: `make xsim`, `make scan-sim` on the clock-tree databases of both levels, `make hold-check`, and `scripts/check_floorplan.py` on the placed lane.
 
 Open (see `signoff/pending`):
 
