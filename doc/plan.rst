@@ -377,9 +377,11 @@ Lane (``aw_lane``)     1,400.00 x 1,357.02 um
 Die (``aw_top``)       5,800.00 x 1,678.32 um, 9,734,256 um2
 =====================  ==================================================
 
-One change is applied after the layouts were built. It touches only the
-assertions of three lane files, which are disabled during reset because they
-read state that starts unknown, and it changes no logic.
+One change was made after the layouts were built, for a failing gate-level
+run. It touches only the assertions of three lane files: each check is armed
+by a flop that starts at 0 and is set once the reset has been seen, because
+the state that it reads starts unknown at power-up. The flop feeds nothing
+else, so synthesis drops it and no logic changes.
 
 Floorplan
 ---------

@@ -31,7 +31,7 @@ The physical figures come from the flows of commit 2a57a71 on the RTL of commit 
 
 ## RTL freeze
 
-The RTL is frozen at the commit that contains this update. A later change to it needs a reason from a report, a review finding or a failing test. At the freeze the lane is 1,400 x 1,357.02 um and the die 5,800 x 1,678.32 um (9,734,256 um2). One change touches only the assertions of three lane files, after the layouts were built: their checks are disabled during reset, because they read state that starts unknown. It changes no logic.
+The RTL is frozen at the commit that contains this update. A later change to it needs a reason from a report, a review finding or a failing test. At the freeze the lane is 1,400 x 1,357.02 um and the die 5,800 x 1,678.32 um (9,734,256 um2). One change, made after the layouts were built for a failing gate-level run, touches only the assertions of three lane files: each check is armed once the reset has been seen, because the state that it reads starts unknown. It changes no logic.
 
 ## Status
 
