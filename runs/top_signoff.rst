@@ -98,6 +98,14 @@ in ``signoff/pending``.
 Not checked
 -----------
 
-DRC and LVS of the top, the levels check (which needs a whole lane run) and
-the record of figures did not finish in this pass. A second run of DRC, LVS,
-levels and goals was still running when this record was written.
+The second run's LVS passed 12 of 13 items. The thirteenth, the inside of
+``aw_lane``, stays open until a whole sign-off run of the lane has passed,
+which is what shows the sign-off tool that the lane's GDS is clean:
+
+.. code-block:: text
+
+   ERROR lvs          12 of 13 items passed, 2414 s
+           error inside/aw_lane: nothing shows that this macro is clean: give its SPICE as netlist, or give its gds and sign that off first
+
+DRC of the top, the levels check (which also needs a whole lane run) and the
+record of figures did not finish in this pass.

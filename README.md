@@ -24,7 +24,7 @@ Madura-AW sits between the rasterizer and the blanker driver of one 1,024-beamle
 | Channels between lanes | at most 40 um | 40 um | top route |
 | Size | about 81,000 cells and 19 memories | 135,182 cells without buffers, 19 memories | lane and top synthesis |
 | Router violations | 0 | 0 in the lane and the top | lane route, top route |
-| DRC and LVS | clean, no waiver | lane: LVS pass, DRC main deck no marker, extra rules not finished; top: not finished | lane sign-off, top sign-off |
+| DRC and LVS | clean, no waiver | lane: LVS pass, DRC main deck no marker, extra rules not finished; top: LVS 12 of 13 (the lane's inside waits for a whole lane run), DRC not finished | lane sign-off, top sign-off |
 | Mutants caught | at least 85% | 83% (25 of 30) | top sign-off |
 
 The physical figures come from the flows of commit 2a57a71 on the RTL of commit 2a7fae5, and the runs are listed in [runs/index.rst](runs/index.rst). The bench and mutant figures come from sign-off's function checks on the top. The top's figures after routing rest on the routed lane's own LEF and Liberty.
