@@ -137,7 +137,8 @@ lane-views: lane-final
 	  flow/aw_lane/abstract.tcl -- \
 	  env VIEW=lef $(LANE_OPENROAD) flow/aw_lane/abstract.tcl
 	for corner in slow typ fast; do \
-	  $(STAGE) $(LANE_BUILD)/aw_lane_$$corner.lib $(LANE_BUILD)/6_final.odb $(LANE_BUILD)/6_final_slow.spef \
+	  spef=$(LANE_BUILD)/6_final_$$corner.spef; [ $$corner = typ ] && spef=$(LANE_BUILD)/6_final.spef; \
+	  $(STAGE) $(LANE_BUILD)/aw_lane_$$corner.lib $(LANE_BUILD)/6_final.odb $$spef \
 	    $(LANE_SDC) flow/aw_lane/abstract.tcl -- \
 	    env VIEW=$$corner $(LANE_OPENROAD) flow/aw_lane/abstract.tcl || exit 1; \
 	done

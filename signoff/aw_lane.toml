@@ -41,6 +41,19 @@ name = ["e_wout_*"]
 modes = ["func"]
 output_ns = [0.0, 5.1]
 
+# The reset copy comes from the top's core reset synchronizer, a register and a wire of at least
+# the strip's depth away, so it never arrives sooner than 0.2 ns after the lane's mean clock. The
+# first sign-off run of the lane found removal 0.041 ns short at its synchronizer with 0.0 ns.
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_ns = [0.2, 4.5]
+
+[[timing.port]]
+name = "rst_n"
+modes = ["shift"]
+input_ns = [0.2, 20.5]
+
 # north ports, from the strip
 [[timing.port]]
 name = "*"

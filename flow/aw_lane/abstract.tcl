@@ -40,7 +40,8 @@ close $source
 close $sdc
 set ::clock_tree_built 1
 read_sdc $build/aw_lane_$view.sdc
-read_spef $build/6_final_slow.spef
+# the corner's parasitics, scaled as sign-off scales them; typical reads the nominal extraction
+read_spef $build/[dict get {slow 6_final_slow.spef typ 6_final.spef fast 6_final_fast.spef} $view]
 
 # write the corner's timing view with the routed tree's latency in its arcs
 write_timing_model -library_name aw_lane_$view -cell_name aw_lane $build/aw_lane_$view.lib

@@ -30,6 +30,10 @@ clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_
   -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
   -distance_between_buffers 100 -apply_ndr root_only -repair_clock_nets
 
+# Split the roots that the builder left wider than the fanout limit, on the gated nets (the lane
+# sign-off run's fanout check found 16 sinks on two of them).
+split_wide_clock_nets
+
 # Hang the banks of each band on the tree net that reaches them about 0.9 ns before the flops'
 # mean, which leaves them some 0.7 ns early behind their own buffer. Earlier still would take
 # from the enable and address paths into the banks what the read path gains.

@@ -30,19 +30,25 @@ write_db $::env(BUILD_DIR)/6_final.odb
 write_def $::env(BUILD_DIR)/6_final.def
 write_verilog $::env(BUILD_DIR)/6_final.v
 
-# Extract with the platform's rules, or fall back to estimates from the routed wires and say so.
+# Extract at nominal with the platform's rules, then time the slow corner with the capacitance up
+# 12% and the fast one with it down 12%, as sign-off does. Write the nominal file for the typical
+# view and a scaled file for each of the other corners.
 define_process_corner -ext_model_index 0 nominal
-if {[catch {extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules} message]} {
-  puts "Extraction failed: $message"
-  estimate_parasitics -global_routing
-  set parasitics "estimated from global routes, extraction failed"
-} else {
-  write_spef $::env(BUILD_DIR)/6_final_slow.spef
-  file copy -force $::env(BUILD_DIR)/6_final_slow.spef $::env(BUILD_DIR)/6_final_fast.spef
-  read_spef -corner slow $::env(BUILD_DIR)/6_final_slow.spef
-  read_spef -corner fast $::env(BUILD_DIR)/6_final_fast.spef
-  set parasitics "extracted with rcx_patterns.rules"
+extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
+write_spef $::env(BUILD_DIR)/6_final.spef
+set source [open $::env(BUILD_DIR)/6_final.spef]
+set text [read $source]
+close $source
+foreach corner {slow fast} unit {1.12 0.88} {
+  set spef [open $::env(BUILD_DIR)/6_final_$corner.spef w]
+  if {![regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $unit PF" scaled]} {
+    error "the extracted SPEF has no '*C_UNIT 1 PF' line to scale"
+  }
+  puts -nonewline $spef $scaled
+  close $spef
+  read_spef -corner $corner $::env(BUILD_DIR)/6_final_$corner.spef
 }
+set parasitics "extracted with IHP_rcx_patterns.rules, capacitance x1.12 at slow and x0.88 at fast"
 
 # report the routed lane at both corners
 report_clock_arrivals clk $reports/6_final_clock.txt

@@ -44,19 +44,19 @@ set_global_routing_layer_adjustment Metal4-Metal5 0.15
 global_route -congestion_iterations 50 -verbose
 
 # Repair against the global routes, which detour where placement estimates saw straight wires.
+# Slew is repaired with a margin of 25%, because the banks' data pins allow 0.476 ns at the typical
+# corner against 0.595 ns at the slow one, and only those two corners are loaded here.
 estimate_parasitics -global_routing
-repair_design
+repair_design -slew_margin 25 -cap_margin 10
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
 
-# Keep margins, because the extracted wires come out slower on setup and tighter on hold than
-# these estimates.
+# Keep a small setup margin on top of the scaled wire estimates. Rebuffer strings are left in
+# place here, because removing buffers while global routes exist crashed the router (signal 11 in
+# GlobalRouter::removeNet).
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 0.3 -verbose
-if {[remove_rebuffer_chains]} {
-  repair_timing -setup -setup_margin 0.3 -skip_buffering -verbose
-}
+repair_timing -setup -setup_margin 0.1 -verbose
 repair_timing -hold -hold_margin 0.15 -verbose
 
 # route the repairs again and read the congestion table

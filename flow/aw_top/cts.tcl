@@ -18,11 +18,13 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set row_height 3.78
 
-# Every register is clocked at 4.8 ns at the slow corner, the middle of the 4.6 to 5.0 ns window.
+# Clock the top's registers at a mean of 4.6 ns at the slow corner. Flat timing takes late arrivals
+# derated by 5% against its limit of 5.1 ns, and found the latest top register 0.185 ns after a
+# mean of 4.8 ns, at 5.234 ns (Runs, Flat timing, routed views): 1.05 x (4.6 + 0.185) = 5.02 ns.
 # The memories are clocked 0.5 ns earlier, which moves that time from their address paths to their
 # read paths.
-set flop_target 4.8
-set memory_target 4.3
+set flop_target 4.6
+set memory_target 4.1
 
 # Aim the top's own taps 40 ps early, because their leaf trees leave a tail of late flops.
 set tap_target [expr {$flop_target - 0.04}]
@@ -32,10 +34,16 @@ foreach corner {slow fast} {
   puts [format "Lane insertion from its %s view: %.3f to %.3f ns" $corner \
     [dict get $lane_latency $corner min] [dict get $lane_latency $corner max]]
 }
-# Aim each lane's latest register at 5.0 ns, the top of the window, because the lane's tree spreads
-# wider than the window and its earliest pins are its own memories.
-set lane_target [expr {5.0 - [dict get $lane_latency slow max]}]
-puts [format "Lane clock pins aimed at %.3f ns, so that the lanes' latest registers are clocked at 5.0 ns" $lane_target]
+# Aim each lane's latest register at 4.7 ns by the view's latency. The first trunk aimed it at 5.0
+# ns, and flat timing then found the latest lane register at 5.342 ns against the limit of 5.1 ns
+# (Runs, Flat timing, routed views): the check takes late arrivals derated by 5%, and the routed
+# lane's latest register lies about 0.09 ns past its view's latency. 1.05 x (4.7 + 0.09) = 5.03 ns.
+# The lane's own tree spreads wider than the 4.6 to 5.0 ns window, so its earliest registers fall
+# below the window.
+set lane_aim [expr {[info exists ::env(LANE_AIM)] ? $::env(LANE_AIM) : 4.7}]
+set lane_target [expr {$lane_aim - [dict get $lane_latency slow max]}]
+puts [format "Lane clock pins aimed at %.3f ns, so that the lanes' latest registers are clocked at %.2f ns" \
+  $lane_target $lane_aim]
 
 # find the lanes, memories, clock gates and flops on clk
 set clock_port [$block findBTerm clk]

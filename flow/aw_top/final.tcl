@@ -35,14 +35,21 @@ write_db $::env(BUILD_DIR)/6_final.odb
 write_def $::env(BUILD_DIR)/6_final.def
 write_verilog $::env(BUILD_DIR)/6_final.v
 
-# Extract once and write the result for both corners, because the platform's rules hold a single
-# nominal model.
+# Extract at nominal with the platform's rules, then time the slow corner with the capacitance up
+# 12% and the fast one with it down 12%, as sign-off does.
 define_process_corner -ext_model_index 0 nominal
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-foreach corner {slow fast} {
-  write_spef $::env(BUILD_DIR)/6_final_$corner.spef
-}
-foreach corner {slow fast} {
+extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
+write_spef $::env(BUILD_DIR)/6_final.spef
+set source [open $::env(BUILD_DIR)/6_final.spef]
+set text [read $source]
+close $source
+foreach corner {slow fast} unit {1.12 0.88} {
+  set spef [open $::env(BUILD_DIR)/6_final_$corner.spef w]
+  if {![regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $unit PF" scaled]} {
+    error "the extracted SPEF has no '*C_UNIT 1 PF' line to scale"
+  }
+  puts -nonewline $spef $scaled
+  close $spef
   read_spef -corner $corner $::env(BUILD_DIR)/6_final_$corner.spef
 }
 

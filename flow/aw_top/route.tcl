@@ -95,10 +95,14 @@ if {$overflow > 0} {
   error "global route overflows by $overflow, see $reports/6_route_congestion.rpt"
 }
 
-# repair slew, load and hold on the global routes, which the diodes and real wires have moved, and
-# route the changes
+# Repair slew, load, setup and hold on the global routes, which the diodes and real wires have
+# moved, and route the changes. Slew takes a margin of 25%, because the memories' data pins allow
+# less at the typical corner than at the slow one, and only those two corners are loaded here; the
+# top's first routed sign-off run found 5 memory data pins over the slow limit and the fit's y
+# multiplier 0.352 ns short of setup.
 global_route -start_incremental
-repair_design
+repair_design -slew_margin 25 -cap_margin 10
+repair_timing -setup -setup_margin 0.2 -verbose
 repair_timing -hold -hold_margin 0.1 -verbose
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/6_route_congestion_repaired.rpt

@@ -61,6 +61,10 @@ set north_inputs [get_ports {coef_* rst_n lane_index*}]
 set_input_delay {*}$outside -max 4.5 $north_inputs
 set_input_delay {*}$outside -min 0.0 $north_inputs
 
+# The reset copy leaves the top's core reset synchronizer, a register and at least the strip's
+# depth of wire away, so it never arrives sooner than 0.2 ns after the mean clock.
+set_input_delay {*}$outside -min 0.2 [get_ports rst_n]
+
 # scan and test controls
 set test_inputs [get_ports {scan_en test_mode scan_in*}]
 set_input_delay {*}$outside -max 4.5 $test_inputs

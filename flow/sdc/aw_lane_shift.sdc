@@ -32,7 +32,9 @@ set_output_delay {*}$outside -max 20.5 [all_outputs]
 
 # hold budgets of the hops
 set_input_delay {*}$outside -min -0.5 [get_ports w_wout_*]
-set_input_delay {*}$outside -min 0.0 [get_ports {w_rin_* coef_* rst_n lane_index* scan_en test_mode scan_in*}]
+set_input_delay {*}$outside -min 0.0 [get_ports {w_rin_* coef_* lane_index* scan_en test_mode scan_in*}]
+# the reset copy, from the top's reset synchronizer or, in test mode, its port through the bypass
+set_input_delay {*}$outside -min 0.2 [get_ports rst_n]
 set_output_delay {*}$outside -min -0.5 [get_ports e_rin_*]
 set_output_delay {*}$outside -min 0.0 [get_ports {e_wout_* scan_out*}]
 
