@@ -114,8 +114,8 @@ LANE_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
 LANE_GDS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
   $(foreach macro,$(LANE_MACROS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/$(macro).gds)
 
-lane-gds: lane-final
-	$(STAGE) --log $(LANE_BUILD)/aw_lane_gds.log $(LANE_BUILD)/aw_lane.gds $(LANE_BUILD)/6_final.def -- \
+lane-gds: lane-eco
+	$(STAGE) --log $(LANE_BUILD)/aw_lane_gds.log $(LANE_BUILD)/aw_lane.gds $(LANE_BUILD)/7_eco.def -- \
 	  $(MAKE) --no-print-directory lane-gds-stream
 
 # The technology file finds its LEFs from the DEF's folder, so it is written there. The banks'
@@ -127,26 +127,26 @@ lane-gds-stream:
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(LANE_PLATFORM)/sg13g2.lyt \
 	  --output $(LANE_BUILD)/aw_lane.lyt --lef-files $(LANE_LEFS) --reference-dir $(LANE_BUILD) \
 	  --map-files $(LANE_PLATFORM)/sg13g2.map
-	env GDS_ALLOW_EMPTY='$(LANE_GDS_EMPTY)' klayout -zz -rd design_name=aw_lane -rd in_def=$(LANE_BUILD)/6_final.def -rd in_files="$(LANE_GDS)" \
+	env GDS_ALLOW_EMPTY='$(LANE_GDS_EMPTY)' klayout -zz -rd design_name=aw_lane -rd in_def=$(LANE_BUILD)/7_eco.def -rd in_files="$(LANE_GDS)" \
 	  -rd seal_file="" -rd out_file=$(LANE_BUILD)/aw_lane.gds -rd tech_file=$(LANE_BUILD)/aw_lane.lyt \
 	  -rd layer_map=$(LANE_PLATFORM)/sg13g2.map -r $(FLOW_HOME)/util/def2stream.py
 
 # write the abstract and one timing view a corner, each in a session of its own
-lane-views: lane-final
-	$(STAGE) --log $(LANE_BUILD)/aw_lane_lef.log $(LANE_BUILD)/aw_lane.lef $(LANE_BUILD)/6_final.odb \
+lane-views: lane-eco
+	$(STAGE) --log $(LANE_BUILD)/aw_lane_lef.log $(LANE_BUILD)/aw_lane.lef $(LANE_BUILD)/7_eco.odb \
 	  flow/aw_lane/abstract.tcl -- \
 	  env VIEW=lef $(LANE_OPENROAD) flow/aw_lane/abstract.tcl
 	for corner in slow typ fast; do \
-	  spef=$(LANE_BUILD)/6_final_$$corner.spef; [ $$corner = typ ] && spef=$(LANE_BUILD)/6_final.spef; \
-	  $(STAGE) $(LANE_BUILD)/aw_lane_$$corner.lib $(LANE_BUILD)/6_final.odb $$spef \
+	  spef=$(LANE_BUILD)/7_eco_$$corner.spef; [ $$corner = typ ] && spef=$(LANE_BUILD)/7_eco.spef; \
+	  $(STAGE) $(LANE_BUILD)/aw_lane_$$corner.lib $(LANE_BUILD)/7_eco.odb $$spef \
 	    $(LANE_SDC) flow/aw_lane/abstract.tcl -- \
 	    env VIEW=$$corner $(LANE_OPENROAD) flow/aw_lane/abstract.tcl || exit 1; \
 	done
 
 # draw the routed lane
-lane-route-picture: lane-final
-	$(STAGE) $(LANE_BUILD)/reports/aw_lane_route.png $(LANE_BUILD)/6_final.def flow/common/picture.py -- \
-	  $(PYTHON_EXE) flow/common/picture.py --def $(LANE_BUILD)/6_final.def $(addprefix --lef ,$(LANE_LEFS)) \
+lane-route-picture: lane-eco
+	$(STAGE) $(LANE_BUILD)/reports/aw_lane_route.png $(LANE_BUILD)/7_eco.def flow/common/picture.py -- \
+	  $(PYTHON_EXE) flow/common/picture.py --def $(LANE_BUILD)/7_eco.def $(addprefix --lef ,$(LANE_LEFS)) \
 	  --routing $(LANE_BUILD)/reports/aw_lane_route.png --width 500
 
 lane-clean:
@@ -203,6 +203,6 @@ signoff:
 	for check in xsim scan-sim hold-check flat-timing; do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
-	$(PYTHON) scripts/check_floorplan.py lane $(LANE_BUILD)/6_final.odb || status=1; \
+	$(PYTHON) scripts/check_floorplan.py lane $(LANE_BUILD)/7_eco.odb || status=1; \
 	$(PYTHON) scripts/check_floorplan.py top build/aw_top/6_final.odb || status=1; \
 	exit $$status

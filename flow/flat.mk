@@ -14,9 +14,9 @@ FLAT_SESSIONS = $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(
 
 # routed netlists and extracted parasitics, with CORNER standing for slow or fast
 FLAT_TOP_NETLIST ?= build/aw_top/6_final.v
-FLAT_LANE_NETLIST ?= build/aw_lane/6_final.v
+FLAT_LANE_NETLIST ?= build/aw_lane/7_eco.v
 FLAT_TOP_SPEF ?= build/aw_top/6_final_CORNER.spef
-FLAT_LANE_SPEF ?= build/aw_lane/6_final_CORNER.spef
+FLAT_LANE_SPEF ?= build/aw_lane/7_eco_CORNER.spef
 FLAT_PARASITICS ?= extracted
 FLAT_CLOCKS ?= propagated
 FLAT_FUNC_SDC ?= flow/sdc/aw_top_func.sdc

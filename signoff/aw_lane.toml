@@ -7,7 +7,7 @@ lane = "build/aw_lane"
 
 [files]
 synth = "$lane/1_synth.v"
-odb = "$lane/6_final.odb"
+odb = "$lane/7_eco.odb"
 gds = "$lane/aw_lane.gds"
 
 # modes

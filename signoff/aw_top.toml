@@ -11,6 +11,11 @@ synth = "$top/1_synth.v"
 odb = "$top/6_final.odb"
 gds = "$top/6_final.gds"
 
+# The kit's extra rules run flat on one core, and on this 9.7 mm2 die they had not ended after two
+# hours. At over 10,000 cells the release leaves them out too. The lane's own run keeps them.
+[decks]
+extra_rules = false
+
 # modes
 [[mode]]
 name = "func"

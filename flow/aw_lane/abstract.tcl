@@ -18,7 +18,7 @@ read_liberty $platform_dir/lib/$cell_lib.lib
 foreach macro $::env(MACROS) {
   read_liberty $sram_dir/lib/${macro}_$sram_corner.lib
 }
-read_db $build/6_final.odb
+read_db $build/7_eco.odb
 
 # write the outline, pins and blockages, with the supply pins on TopMetal1
 if {$view eq "lef"} {
@@ -41,7 +41,7 @@ close $sdc
 set ::clock_tree_built 1
 read_sdc $build/aw_lane_$view.sdc
 # the corner's parasitics, scaled as sign-off scales them; typical reads the nominal extraction
-read_spef $build/[dict get {slow 6_final_slow.spef typ 6_final.spef fast 6_final_fast.spef} $view]
+read_spef $build/[dict get {slow 7_eco_slow.spef typ 7_eco.spef fast 7_eco_fast.spef} $view]
 
 # write the corner's timing view with the routed tree's latency in its arcs
 write_timing_model -library_name aw_lane_$view -cell_name aw_lane $build/aw_lane_$view.lib

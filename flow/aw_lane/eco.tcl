@@ -93,50 +93,88 @@ set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-Metal5 0.15
 global_route -start_incremental
 
-# Split a clock net that drives more loads than the fanout limit. The root buffer gets a twin on
-# the same input, so both halves keep the tree's latency, and the twin takes the loads to the east.
-proc split_clock_net {root_name} {
-  set block [ord::get_db_block]
-  set root [$block findInst $root_name]
-  set net [[$root findITerm X] getNet]
-  set name [$net getName]
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      lassign [[$iterm getInst] getLocation] x y
-      lappend loads [list $x $y $iterm]
+# Tell whether a clock buffer hangs on the free-running clock: follow its input back through
+# buffers alone to the clk port. A gated branch ends on a clock gate instead.
+proc on_free_clock {inst} {
+  set clock_net [[[[ord::get_db_block] findBTerm clk] getNet] getName]
+  for {set depth 0} {$depth < 32} {incr depth} {
+    set net [[$inst findITerm A] getNet]
+    if {$net eq "NULL"} {
+      return 0
+    }
+    if {[$net getName] eq $clock_net} {
+      return 1
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return 0
+    }
+    set inst [$driver getInst]
+    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      return 0
     }
   }
-  set loads [lsort -integer -index 0 $loads]
-  set moved [lrange $loads [expr {[llength $loads] / 2}] end]
-  set twin [odb::dbInst_create $block [$root getMaster] [$root getName]_east]
-  set twin_net [odb::dbNet_create $block ${name}_east]
-  $twin_net setSigType CLOCK
-  [$twin findITerm A] connect [[$root findITerm A] getNet]
-  [$twin findITerm X] connect $twin_net
-  set x_sum 0
-  set y_sum 0
-  foreach load $moved {
-    lassign $load x y iterm
-    $iterm disconnect
-    $iterm connect $twin_net
-    incr x_sum $x
-    incr y_sum $y
-  }
-  $twin setLocation [expr {$x_sum / [llength $moved]}] [expr {$y_sum / [llength $moved]}]
-  $twin setPlacementStatus PLACED
-  puts "Split $name: [llength $moved] of [llength $loads] loads onto [$twin getName]"
+  return 0
 }
-split_clock_net clkbuf_0_u_feedthrough.rin_clk
-split_clock_net clkbuf_0_u_feedthrough.u_wout_gate.gated_clk
 
-# Repair slew and capacitance with a margin of 25%, because the banks' data pins allow 0.476 ns
-# at the typical corner against 0.595 ns at the slow one, and only those two corners are loaded.
+# Move each bank clock buffer that the tree stage hung on a gated branch to the free-running clock
+# (lane sign-off run: the equivalence check found bank row 0 on the bilinear stage's gated clock).
+# Take a trunk net, so that no leaf's registers see the extra load, whose arrival is nearest the
+# old one, and weigh each ns off it like 1 mm of extra wire.
+set dbu [$block getDbUnitsPerMicron]
+foreach row {0 1} {
+  set buffer [$block findInst bank_clock_buffer_$row]
+  if {[on_free_clock $buffer]} {
+    continue
+  }
+  set old_net [[$buffer findITerm A] getNet]
+  set old_arrival [get_property [get_pins [$buffer getName]/A] arrival_max_rise]
+  lassign [$buffer getLocation] x y
+  set best ""
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![string match clkbuf_* $name] || [string match *leaf* $name] || ![on_free_clock $inst]} {
+      continue
+    }
+    set net [[$inst findITerm X] getNet]
+    if {[llength [$net getITerms]] >= 8} {
+      continue
+    }
+    lassign [$inst getLocation] buffer_x buffer_y
+    set distance [expr {(abs($buffer_x - $x) + abs($buffer_y - $y)) / double($dbu)}]
+    set arrival [get_property [get_pins $name/X] arrival_max_rise]
+    set score [expr {abs($arrival - $old_arrival) + $distance / 1000.0}]
+    if {$best eq "" || $score < [lindex $best 0]} {
+      set best [list $score $net $arrival $distance]
+    }
+  }
+  lassign $best score net arrival distance
+  [$buffer findITerm A] disconnect
+  [$buffer findITerm A] connect $net
+  puts [format "Bank clock buffer %s: from %s (%.3f ns) to %s (%.3f ns), %.0f um away" [$buffer getName] \
+    [$old_net getName] $old_arrival [$net getName] $arrival $distance]
+}
+
+# Repair slew and capacitance with a margin of 25%, because the banks' pins allow 0.476 ns at the
+# typical corner against 0.595 ns at the slow one, and only those two corners are loaded.
 repair_design -slew_margin 25 -cap_margin 10 -verbose
 
-repair_timing -setup -setup_margin 0.1 -verbose
+# Repair hold with a small margin. Repair can leave a few endpoints (RSZ-0064), so each one left
+# gets a delay cell in front of its pin.
 repair_timing -hold -hold_margin 0.03 -verbose
-
+set delay_cells 0
+foreach scene {fast slow} {
+  foreach path_end [find_timing_paths -path_delay min -scenes $scene -slack_max 0.0 \
+                      -group_path_count 100 -endpoint_path_count 1] {
+    set pin [$path_end pin]
+    set net [get_nets -of_objects $pin]
+    incr delay_cells
+    insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -net [get_full_name $net] \
+      -load_pins [list [get_full_name $pin]] -buffer_name hold_eco_$delay_cells \
+      -net_name hold_eco_net_$delay_cells
+    puts "Delay cell hold_eco_$delay_cells before [get_full_name $pin], slack [format %.3f [sta::time_sta_ui [$path_end slack]]] ns at $scene"
+  }
+}
 
 # Legalize new and resized cells only, with every other cell locked where it stands.
 set locked {}
@@ -262,7 +300,7 @@ write_def $::env(BUILD_DIR)/7_eco.def
 write_verilog $::env(BUILD_DIR)/7_eco.v
 
 # time the patched lane on its own extracted wires
-extract_both_corners $scratch/7_eco
+extract_both_corners $::env(BUILD_DIR)/7_eco
 set after [timing_figures]
 puts "After the ECO: $after"
 foreach scene {slow fast} {

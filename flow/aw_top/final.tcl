@@ -103,7 +103,7 @@ if {[file exists $reports/6_route_drc.rpt]} {
   close $drc
 }
 lappend lines \
-  "parasitics: extracted with rcx_patterns.rules, one nominal model for both corners" \
+  "parasitics: extracted with IHP_rcx_patterns.rules, capacitance x1.12 at slow and x0.88 at fast" \
   [format "own cells: %d, %.0f um2 without fill; memories %.0f um2" $cells $cell_area $memory_area] \
   [format "utilization outside the lanes: %.1f%% of %.0f um2" [expr {100 * ($cell_area + $memory_area) / $own_area}] $own_area] \
   "router violations: $router_violations" \
