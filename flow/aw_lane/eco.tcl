@@ -242,23 +242,12 @@ foreach net [$block getNets] {
     dict set touched_nets $name $net
   }
 }
-# Drop the nets of the banks and the ports as well. Their old wires end on the pins with oblique
-# stubs, which the detailed router refuses to read back (DRT-1010).
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if {$net ne "NULL" && ![$net isSpecial]} {
+# Drop every signal wire and route the whole lane again on the new global routes. With only the
+# touched nets dropped, the detailed router kept the old wires as fixed and ended its first pass
+# with 408,982 violations, mostly shorts on Metal3 to Metal5.
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
     dict set touched_nets [$net getName] $net
-  }
-}
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched_nets [$net getName] $net
-    }
   }
 }
 set unwired 0
@@ -273,8 +262,10 @@ puts "Nets touched [dict size $touched_nets], wires dropped $unwired"
 
 global_route -end_incremental -verbose -congestion_report_file $scratch/7_eco_congestion.rpt
 
-# Route in detail, then repair and reroute what antennas the new wires break. Antennas are not
-# repaired on the global routes, because a diode there would land on nets whose wires are kept.
+# Repair antennas on the global routes, then route in detail and repair what antennas the
+# detailed routes still break.
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 40
+check_placement -verbose
 detailed_route -output_drc $reports/7_eco_drc.rpt -verbose 1
 for {set round 1} {$round <= 2 && [check_antennas]} {incr round} {
   repair_antennas sg13g2_antennanp
