@@ -105,7 +105,7 @@ top-picture: top-report
 # build the trunk and the leaf trees, then repair setup and hold against them
 top-cts: top-place
 	$(STAGE) $(TOP_BUILD)/5_cts.odb $(TOP_BUILD)/4_place.odb $(TOP_SDC) $(TOP_LANE_LIBS) \
-	  flow/aw_top/cts.tcl flow/aw_top/insertion.tcl $(TOP_COMMON) -- \
+	  flow/aw_top/cts.tcl flow/aw_top/insertion.tcl flow/common/repair.tcl $(TOP_COMMON) -- \
 	  $(TOP_OPENROAD) flow/aw_top/cts.tcl
 
 # guard the lane boundary against antennas, route globally and in detail

@@ -3,6 +3,7 @@
 source $::env(FLOW_DIR)/common/views.tcl
 source $::env(FLOW_DIR)/common/checks.tcl
 source $::env(FLOW_DIR)/aw_top/insertion.tcl
+source $::env(FLOW_DIR)/common/repair.tcl
 
 # read the lane's view of each corner
 foreach corner [sta::scenes] {
@@ -280,6 +281,10 @@ clock_tree_synthesis -clk_nets [join $leaf_nets " "] -root_buf sg13g2_buf_8 \
   -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
   -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
   -distance_between_buffers 100 -apply_ndr none -repair_clock_nets
+
+# Split the roots that the builder left wider than the fanout limit (the top's sign-off run found
+# 16 sinks on two of them).
+split_wide_clock_nets
 detailed_placement
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
