@@ -96,14 +96,13 @@ if {$overflow > 0} {
 }
 
 # Repair slew, load, setup and hold on the global routes, which the diodes and real wires have
-# moved, and route the changes. Slew takes a margin of 25%, because the memories' data pins allow
-# less at the typical corner than at the slow one, and only those two corners are loaded here; the
-# top's first routed sign-off run found 5 memory data pins over the slow limit and the fit's y
-# multiplier 0.352 ns short of setup. The memories' inputs are bound at 0.4 ns, because a later run
-# still found an address pin at 0.610 ns against 0.595 ns once its wire was extracted.
+# moved, and route the changes. Slew takes a margin of 40%, because the memories' inputs allow less
+# at the typical corner than at the slow one, only those two corners are loaded here, and routed
+# wires come out longer than these estimates: the top's first routed sign-off run found 5 memory
+# data pins over the slow limit with no margin, and a later one an address pin at 0.610 ns against
+# 0.595 ns with 25%. The first run also found the fit's y multiplier 0.352 ns short of setup.
 global_route -start_incremental
-set_max_transition 0.4 [get_pins -of_objects [get_cells * -filter "ref_name =~ RM_IHPSG13_*"] -filter "direction == input"]
-repair_design -slew_margin 25 -cap_margin 10
+repair_design -slew_margin 40 -cap_margin 10
 repair_timing -setup -setup_margin 0.2 -verbose
 repair_timing -hold -hold_margin 0.1 -verbose
 detailed_placement
