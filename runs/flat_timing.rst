@@ -48,3 +48,24 @@ latest lane registers, because the trunk aimed each lane's latest register at
 next trunk should aim about 0.25 ns earlier. Both levels extract one nominal
 set of parasitics, so these figures do not carry sign-off's scaling of
 capacitance by corner.
+
+Shift mode
+----------
+
+``make flat-timing FLAT_MODES=shift`` then ran the shift sessions on the same
+routed views. Setup and hold hold at both corners, and so does every hop.
+Insertion misses as in func, because the tree is the same:
+
+==========================================  ==================  ==================
+Figure                                      shift, slow         shift, fast
+==========================================  ==================  ==================
+Setup WNS                                   +23.035 ns          +26.828 ns
+Hold WNS                                    +0.048 ns           +0.021 ns
+Least hop hold (lane 3 to the top)          +0.594 ns           +0.350 ns
+Latest clock insertion                      5.342 ns            2.536 ns
+Latest by level, slow                       top 5.234 ns, lanes 5.248 to 5.342 ns
+==========================================  ==================  ==================
+
+The top's own latest register, at 5.234 ns, also misses 5.1 ns once derated,
+so the next trunk aims the top's registers at a mean of 4.6 ns and the lanes'
+latest registers at 4.7 ns by their views.

@@ -84,3 +84,42 @@ Next
 - Let DRC and LVS finish.
 
 The open misses are listed in ``signoff/pending``.
+
+Whole run on the same layout
+----------------------------
+
+The command then ran whole on the same layout (5 jobs, 99 minutes), with the
+top's memories listed. It ended ``SIGNOFF FAIL``. The flow's constraints and
+the lane's sign-off configuration were edited while it ran, for the next
+route, so three of its failures belong to that mix and not to the layout:
+the sdc check read a minimum delay of 0.2 ns on rst_n against a
+configuration loaded with 0.0 ns, the exceptions check read line numbers that
+had moved, and the DRC check failed only because the pending list still held
+a DRC row under which nothing failed.
+
+===================================================  ==========================
+Checks                                               Result
+===================================================  ==========================
+lock, design, size, structure, bench, placement,     pass
+equiv, antenna, crossings, coverage, grid, macros,
+lvs (10 of 10), routing, corners, constrained, rtl
+drc: main deck and all six groups of extra rules     no marker
+slack                                                setup -1.859 ns, removal
+                                                     -0.041 ns (as above)
+electrical, clocks, parasitics                       as above
+gatesim                                              fail from random start 3
+power, ir                                            fail: the SPEF's diode
+                                                     names do not match
+mutants                                              25 of 30 caught
+sdc, exceptions                                      fail, see above
+===================================================  ==========================
+
+The gate simulation of the lane's netlists failed from the third random start
+on both the synthesized and the routed netlist:
+
+.. code-block:: text
+
+   fail synth/test=workload: fails from seed3: BENCH FAIL, after: [25] MISMATCH rin_ready 1 at field 0's first beat before its mark set and row count were given
+
+Its cause was not found in this pass. The DRC result, no marker from the main
+deck or the extra rules, holds for this GDS only.

@@ -109,3 +109,14 @@ which is what shows the sign-off tool that the lane's GDS is clean:
 
 DRC of the top, the levels check (which also needs a whole lane run) and the
 record of figures did not finish in this pass.
+
+Whole run on the same layout, stopped in DRC
+--------------------------------------------
+
+A whole run on the same layout (4 jobs) passed every check up to LVS as
+before, and its mutant run matched the earlier one, 25 of 30. Its DRC ran the
+main deck in tiles and the kit's six groups of extra rules, each on one core.
+After two hours three of them were still running, at 8 to 11 GB each, and the
+run was stopped to free memory for the next lane and top builds. It gave no
+verdict. The extra rules are now left out of the top's configuration, as a
+release leaves them out above 10,000 cells, and the lane's own run keeps them.

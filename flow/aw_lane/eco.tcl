@@ -91,7 +91,6 @@ set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-Metal5 0.15
-global_route -start_incremental
 
 # Tell whether a clock buffer hangs on the free-running clock: follow its input back through
 # buffers alone to the clk port. A gated branch ends on a clock gate instead.
@@ -260,7 +259,9 @@ dict for {name net} $touched_nets {
 }
 puts "Nets touched [dict size $touched_nets], wires dropped $unwired"
 
-global_route -end_incremental -verbose -congestion_report_file $scratch/7_eco_congestion.rpt
+# Route globally from scratch: with every wire dropped, incremental global routing took one net at
+# a time and had not ended after 20 minutes.
+global_route -congestion_iterations 50 -verbose -congestion_report_file $scratch/7_eco_congestion.rpt
 
 # Repair antennas on the global routes, then route in detail and repair what antennas the
 # detailed routes still break.
