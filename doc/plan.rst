@@ -383,6 +383,16 @@ by a flop that starts at 0 and is set once the reset has been seen, because
 the state that it reads starts unknown at power-up. The flop feeds nothing
 else, so synthesis drops it and no logic changes.
 
+A second change came from the lane's gate-level run, in which the top is
+simulated as RTL from a random start. The clock gates of the slot marks, the
+field count and the SCALE registers are also enabled while the core reset is
+asserted. These flops reset asynchronously, but a reset that is low from
+power-up has no falling edge in simulation, so behind closed gates they kept
+their start values and the top admitted field 0 before its mark set and row
+count. In silicon the reset acts by level, so function and latency are
+unchanged. The top is synthesized and laid out again with this change, and
+the lane is not affected.
+
 Floorplan
 ---------
 

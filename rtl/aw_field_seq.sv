@@ -137,8 +137,10 @@ module aw_field_seq (
     coef_data <= coef_read_q;
   end
 
-  // set and clear the slot marks
-  assign slot_change = fit_done | settings_write | broadcast_end;
+  // Set and clear the slot marks. The gate is also open in reset, because a
+  // reset that is low from power-up has no falling edge in simulation, and
+  // the marks would keep their start value.
+  assign slot_change = fit_done | settings_write | broadcast_end | ~rst_n;
 
   aw_clock_gate u_slot_gate (
     .clk         (clk),
@@ -167,10 +169,10 @@ module aw_field_seq (
     end
   end
 
-  // count admitted fields
+  // count admitted fields, gate open in reset as above
   aw_clock_gate u_count_gate (
     .clk         (clk),
-    .enable      (field_admit),
+    .enable      (field_admit | ~rst_n),
     .test_enable (test_enable),
     .gated_clk   (count_clock)
   );

@@ -283,9 +283,11 @@ module aw_regs
     logic [3:0] shift_x;
     logic [3:0] shift_y;
 
+    // Open the gate in reset as well. A reset that is low from power-up has
+    // no falling edge in simulation, which would leave the shifts unreset.
     aw_clock_gate u_scale_gate (
       .clk         (clk),
-      .enable      (scale_write & (scale_index == 4'(term))),
+      .enable      ((scale_write & (scale_index == 4'(term))) | ~rst_n),
       .test_enable (test_enable),
       .gated_clk   (scale_clock)
     );
