@@ -69,3 +69,33 @@ Latest by level, slow                       top 5.234 ns, lanes 5.248 to 5.342 n
 The top's own latest register, at 5.234 ns, also misses 5.1 ns once derated,
 so the next trunk aims the top's registers at a mean of 4.6 ns and the lanes'
 latest registers at 4.7 ns by their views.
+
+Second routes
+-------------
+
+``make flat-timing`` on `Top route 2 <top_route_2.rst>`__ and `Lane route 2
+<lane_route_2.rst>`__, before the lane's ECO, in both modes at both corners.
+The retuned trunk brings every register under the limit, and setup holds:
+
+==========================================  ==================  ==================
+Figure                                      func, slow          func, fast
+==========================================  ==================  ==================
+Setup WNS                                   +0.136 ns           +2.818 ns
+Hold WNS                                    +0.033 ns           -0.045 ns (12)
+Least hop hold (lane 3 to the top)          +0.765 ns           +0.306 ns
+Latest clock insertion                      4.973 ns            2.262 ns
+Latest by level, slow                       top 4.934 ns, lanes 4.883 to 4.973 ns
+Port-register arrivals, offset and spread   0.120, 0.203 ns     0.042, 0.068 ns
+==========================================  ==================  ==================
+
+Shift mode gives the same insertion, hold and hop figures, and setup of
++22.735 ns at slow. The 12 hold misses are the lane's own, three in each
+instance, such as ``u_lane3/u_line_buf.read_done[1]`` on its scan hop. They
+are the misses that the lane's sign-off run found at -0.058 ns, and the
+lane's ECO repairs them.
+
+.. code-block:: text
+
+   MISS func-fast: hold WNS -0.045 ns, 12 endpoints
+   MISS shift-fast: hold WNS -0.045 ns, 12 endpoints
+   FLAT TIMING FAIL

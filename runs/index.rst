@@ -205,6 +205,66 @@ finish in this pass.
      - not finished in this pass
      - as top route
      - `Top sign-off <top_signoff.rst>`__
+   * - Lane sign-off, whole run
+     - aw_lane
+     - sign-off, FAIL (constraints edited during the run), DRC with extra rules 0 markers
+     - -1.859 ns (func, slow, 172 endpoints)
+     - -84.0 ns
+     - -0.041 ns (removal, rst_n)
+     - not run
+     - 0 markers
+     - as lane route
+     - `Lane sign-off <lane_signoff.rst>`__
+   * - Top sign-off, whole run
+     - aw_top
+     - sign-off up to LVS, stopped in DRC after two hours
+     - -0.352 ns (func, slow, 3 endpoints)
+     - -0.67 ns
+     - pass
+     - not run
+     - not finished
+     - as top route
+     - `Top sign-off <top_signoff.rst>`__
+   * - Lane wire-scale trial, 1.40 at slow
+     - aw_lane
+     - global route, stalled in repair, stopped
+     - -0.538 ns at global route after repair (from -1.438 ns)
+     - -24.3 ns
+     - not reached
+     - 0
+     - not reached
+     - not kept
+     - `Lane wire-scale trial <lane_wire_scale_trial.rst>`__
+   * - Lane route 2
+     - aw_lane
+     - routing, extraction, GDS, LEF, Liberty
+     - -0.004 ns (flow, scan_en path), pass in sign-off
+     - -0.008 ns (flow)
+     - -0.024 ns slow, -0.058 ns fast (sign-off, 4 endpoints)
+     - 0
+     - 0 router violations, 0 antenna violations
+     - 758,105 um2 (60.9%), 46,521 cells, 4.13% hold buffers
+     - `Lane route 2 <lane_route_2.rst>`__
+   * - Lane route 3, tree fix
+     - aw_lane
+     - global route, hold repair stalled, stopped
+     - -0.474 ns at global route after repair
+     - not kept
+     - -0.663 ns at global route (stalled)
+     - 0
+     - not reached
+     - not kept
+     - `Lane route 2 <lane_route_2.rst>`__
+   * - Top route 2
+     - aw_top
+     - routing, extraction, GDS, sign-off preview
+     - +0.560 ns (test ports held), pass in sign-off
+     - 0 ns
+     - +0.120 ns slow, +0.046 ns fast
+     - 0
+     - 0 router violations, 0 antenna violations
+     - 221,380 um2 (22.5%), 14,451 cells
+     - `Top route 2 <top_route_2.rst>`__
 
 The flat timing of both levels on the routed views is recorded in `Flat
 timing <flat_timing.rst>`__.
