@@ -10,6 +10,11 @@ synth = "$lane/1_synth.v"
 odb = "$lane/7_eco.odb"
 gds = "$lane/aw_lane.gds"
 
+# The kit's extra rules run flat on one core and take about 95 minutes on the lane. At over 10,000
+# cells the release leaves them out too. They found no marker on the lane's first routed GDS.
+[decks]
+extra_rules = false
+
 # modes
 [[mode]]
 name = "func"
