@@ -50,3 +50,67 @@ the bank bands at placement, make the flow's final report scale the
 parasitics as sign-off does, and run the stage to a routed, extracted result.
 Routing, antennas, fill, hold at the fast corner and the typical-corner slew
 of the banks' data pins were not reached in this pass.
+
+Second pass: ECO on lane route 2
+--------------------------------
+
+The stage ran again on the database of `Lane route 2 <lane_route_2.rst>`__,
+with three jobs: move bank row 0's clock buffer off the bilinear stage's
+gated clock, repair the bank pins' slew with a 25% margin, and repair hold
+with a margin of 0.03 ns. The tree-split and setup repair of the first pass
+were dropped, because the tree stage now splits wide roots and setup passed
+in sign-off.
+
+.. code-block:: text
+
+   Bank clock buffer bank_clock_buffer_0: from clknet_0_u_bilinear.row_clk (2.008 ns) to clknet_1_1_1_clk_regs (1.967 ns), 698 um away
+   [INFO RSZ-0034] Found 80 slew violations.
+   [INFO RSZ-0038] Inserted 22 buffers in 42 nets.
+   [INFO RSZ-0032] Inserted 9 hold buffers.
+   Cells added 31, removed 0, resized 65, moved 0
+
+Routing the changes took three tries:
+
+- With the wires of the changed nets dropped, and those of every port and
+  bank net, the detailed router kept the rest as fixed and ended its first
+  pass with 408,982 violations (143,148 shorts on Metal3 alone). It was
+  stopped in its second pass.
+- With every signal wire dropped and incremental global routing, the global
+  router took one net at a time and had not ended after 20 minutes.
+- With every signal wire dropped and global routing from scratch, the lane
+  routed cleanly: no overflow, 0 violations after the fourth pass, and 0
+  antenna violations after one round of diodes. The stage took 53 minutes.
+
+Result
+------
+
+The flow's own extracted figures, before and after:
+
+.. code-block:: text
+
+                                 6_final      7_eco
+   setup WNS at slow (ns)         -0.004     -1.795
+   setup TNS at slow (ns)         -0.008    -11.831
+   hold WNS at slow (ns)          -0.024     -0.080
+   hold WNS at fast (ns)          -0.058     -0.148
+   hold TNS at fast (ns)          -0.130     -2.453
+   router violations: 0
+   antenna violations: 0 nets
+
+The ECO made timing worse, for two reasons that its reports show:
+
+- The worst setup path runs from scan_en through a ``buf_1`` that the slew
+  repair inserted (``fanout18428``), which now drives 359 fF at a slew of
+  2.25 ns. The repair sized the new buffer against the extracted parasitics,
+  in which a new net has no wire. Sign-off's modes hold scan_en constant, so
+  this path is not timed there, but the same sizing error can sit on real
+  paths.
+- The worst hold path, ``u_row_coef.running`` to ``step[5]`` at -0.148 ns,
+  has 0.575 ns of clock skew at the fast corner. Hanging bank row 0's buffer
+  on a trunk net 698 um away slowed that net's whole subtree.
+
+A whole sign-off run of this layout was started; its record is in `Lane
+sign-off <lane_signoff.rst>`__. The next ECO should buffer new nets with
+estimated wires (``estimate_parasitics -placement`` on the changed nets)
+and hang the bank buffer on a net near the banks, or the tree stage should
+choose the bank tap among free-clock nets itself and the route be rebuilt.
