@@ -81,6 +81,10 @@ Routing the changes took three tries:
   routed cleanly: no overflow, 0 violations after the fourth pass, and 0
   antenna violations after one round of diodes. The stage took 53 minutes.
 
+.. image:: aw_lane_route_eco.png
+   :width: 500
+   :alt: Lane after the ECO's full reroute, with the bank column in the middle
+
 Result
 ------
 
