@@ -123,3 +123,37 @@ on both the synthesized and the routed netlist:
 
 Its cause was not found in this pass. The DRC result, no marker from the main
 deck or the extra rules, holds for this GDS only.
+
+Whole run after the ECO
+-----------------------
+
+The command ran whole on the lane after its ECO (`Lane post-route ECO
+<lane_eco.rst>`__), with the top's reset fix in the RTL and with the kit's
+extra rules left out, in 21 minutes on 5 jobs. It ended ``SIGNOFF FAIL``,
+only because the pending rows for the new slack misses were added while the
+run was past its slack check, and because its ``--record`` met the record row.
+A second run with the same layout and the corrected list follows.
+
+===================================================  ==========================
+Checks                                               Result
+===================================================  ==========================
+lock, design, size, structure, placement, antenna,   pass
+crossings, equiv, bench, grid, parasitics, corners,
+coverage, macros, gatesim, constrained, exceptions,
+sdc, lvs (10 of 10), routing, power, rtl, ir
+drc, main deck                                       pass, no marker
+slack                                                setup -0.178 ns slow
+                                                     (14 endpoints), hold
+                                                     -0.148 ns fast (40),
+                                                     removal -0.065 ns fast
+electrical                                           slew on 5 bank pins at
+                                                     slow, 1 at typ
+clocks                                               slew 301 ps at typ on 11
+                                                     pins
+mutants                                              25 of 30 caught
+===================================================  ==========================
+
+The equivalence check now passes, with bank row 0 on the free clock, and so
+does the gate simulation from every start, with the top's clock gates open in
+reset. The power check gives 23.64 mW for the lane in the workload run. The
+timing and slew misses come from the ECO, as its record explains.
