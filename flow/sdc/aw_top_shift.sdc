@@ -37,6 +37,10 @@ set_input_delay {*}$core -min 0.0 $core_inputs
 set_output_delay {*}$core -max 10.0 $core_outputs
 set_output_delay {*}$core -min 0.0 $core_outputs
 
+# The tester holds both resets high while it shifts, and moves them only with the clocks stopped,
+# so their removal checks do not apply here.
+set_false_path -hold -from [get_ports {rst_n apb_rst_n}]
+
 # APB ports, with the APB reset and chain 10
 set apb_inputs [get_ports {apb_rst_n apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata* apb_pstrb* scan_in[10]}]
 set apb_outputs [get_ports {apb_prdata* apb_pready apb_pslverr scan_out[10]}]
