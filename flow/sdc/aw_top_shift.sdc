@@ -38,7 +38,8 @@ set_output_delay {*}$core -max 10.0 $core_outputs
 set_output_delay {*}$core -min 0.0 $core_outputs
 
 # The tester holds both resets high while it shifts, and moves them only with the clocks stopped,
-# so their removal checks do not apply here.
+# so their removal checks do not apply here. Their assertion is bounded by one shift period.
+set_max_delay 40.0 -ignore_clock_latency -from [get_ports {rst_n apb_rst_n}]
 set_false_path -hold -from [get_ports {rst_n apb_rst_n}]
 
 # APB ports, with the APB reset and chain 10
