@@ -99,3 +99,32 @@ lane's ECO repairs them.
    MISS func-fast: hold WNS -0.045 ns, 12 endpoints
    MISS shift-fast: hold WNS -0.045 ns, 12 endpoints
    FLAT TIMING FAIL
+
+Final routes
+------------
+
+``make flat-timing`` on `Top route 3 <top_route_3.rst>`__ and the lane after
+its ECO (`Lane post-route ECO <lane_eco.rst>`__), in both modes at both
+corners. Insertion, port registers and every hop between the levels meet
+their limits. The setup and hold misses are the lane's own, the same in all
+four instances, from its ECO:
+
+==========================================  ==================  ==================
+Figure                                      func, slow          func, fast
+==========================================  ==================  ==================
+Setup WNS                                   -0.178 ns (48)      +2.709 ns
+Hold WNS                                    -0.008 ns (4)       -0.148 ns (168)
+Least hop hold (lane 3 to the top)          +0.620 ns           +0.313 ns
+Latest clock insertion                      4.931 ns            2.341 ns
+Latest by level, slow                       top 4.931 ns, lanes 4.842 to 4.930 ns
+Port-register arrivals, offset and spread   0.159, 0.263 ns     0.061, 0.099 ns
+==========================================  ==================  ==================
+
+.. code-block:: text
+
+   MISS func-slow: setup WNS -0.178 ns, 48 endpoints
+   MISS func-slow: hold WNS -0.008 ns, 4 endpoints
+   MISS func-fast: hold WNS -0.148 ns, 168 endpoints
+   MISS shift-slow: hold WNS -0.008 ns, 4 endpoints
+   MISS shift-fast: hold WNS -0.148 ns, 160 endpoints
+   FLAT TIMING FAIL

@@ -157,3 +157,13 @@ The equivalence check now passes, with bank row 0 on the free clock, and so
 does the gate simulation from every start, with the top's clock gates open in
 reset. The power check gives 23.64 mW for the lane in the workload run. The
 timing and slew misses come from the ECO, as its record explains.
+
+The second run on the same layout, with the pending list corrected before it
+started, ended ``SIGNOFF OPEN`` in 21 minutes: 25 checks pass, and mutants,
+slack, clocks and electrical are open with the figures above. Its record
+check passed all 19 figures against those that the first run wrote to
+``runs/signoff.csv``.
+
+.. code-block:: text
+
+   SIGNOFF OPEN aw_lane (not signed off): 25 passed; open: mutants, slack, clocks, electrical; not applicable: frozen, rebuilt, levels, goals, faults

@@ -120,3 +120,31 @@ After two hours three of them were still running, at 8 to 11 GB each, and the
 run was stopped to free memory for the next lane and top builds. It gave no
 verdict. The extra rules are now left out of the top's configuration, as a
 release leaves them out above 10,000 cells, and the lane's own run keeps them.
+
+Whole run on the second route
+-----------------------------
+
+The command ran whole on `Top route 2 <top_route_2.rst>`__, without the kit's
+extra rules, with 4 jobs and ``--record``. DRC took most of its two hours.
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 7309 s
+   SIGNOFF FAIL aw_top (not signed off): 26 passed; failed: record; open: mutants, lvs, electrical, levels; not applicable: frozen, rebuilt, faults
+
+Setup, hold, clocks, gate simulation (16 of 16), power (13.24 mW), IR drop and
+the main DRC deck pass. The open items are listed: the memory address pin's
+slew and the two wide clock roots, the lane's inside in LVS, the levels check
+(no passing lane run) and mutants (25 of 30, same five survivors). The run
+failed only on its record check, because the pending list still held the
+record row that a ``--record`` run meets, as it reads the list when it
+starts. Its figures are in ``runs/signoff.csv``.
+
+Top route 3
+-----------
+
+On `Top route 3 <top_route_3.rst>`__ every check but DRC and mutants was run.
+The electrical checks now pass, and the shift mode's removal check from rst_n
+into ``u_core_reset`` (-0.012 ns at fast) led to cutting the reset ports'
+hold checks in shift, where the tester holds them high, with a bound of one
+shift period on their assertion.
