@@ -2,7 +2,7 @@
 
 Madura-AW sits between the rasterizer and the blanker driver of one 1,024-beamlet column of a multi-beam maskless writer. It fits a third-order overlay correction to each field's alignment marks and re-rasterizes the pixel stream through it at 16 pixels a cycle. It is built in IHP SG13G2 at 120 MHz as a top level, `aw_top`, and a hardened lane partition, `aw_lane`, placed four times.
 
-![Top level: four lanes in a row, the memories and the top's logic in the strip above them](runs/aw_top_route.png)
+![Top level: four lanes in a row, the memories and the top's logic in the strip above them](runs/aw_top_route_3.png)
 
 ## Targets and results
 
@@ -12,22 +12,22 @@ Madura-AW sits between the rasterizer and the blanker driver of one 1,024-beamle
 | Latency, raster in to warped out | at most 848 cycles, equal on all four lanes | 847 cycles, spread 0 | bench, workload run |
 | Setup, lane, routed and extracted | clean | -0.178 ns at slow on 14 endpoints after the ECO; pass before it (lane route 2) | lane sign-off, ECO run |
 | Hold and removal, lane | clean | -0.148 ns at fast on 40 endpoints, removal -0.065 ns, after the ECO; -0.058 ns on 4 scan hops before it | lane sign-off, ECO run |
-| Setup, top, routed and extracted | clean | +0.560 ns at slow (func) | top route 2, sign-off preview |
-| Hold, top | clean | +0.120 ns slow, +0.046 ns fast | top route 2, sign-off preview |
-| Flat setup and hold across both levels | clean | setup +0.136 ns slow, hold -0.045 ns fast on the lanes' 12 scan hops, every hop between levels held (least +0.306 ns) | flat timing, second routes |
-| Clock insertion, clk port to every flop and memory clock pin | at most 5.1 ns | 4.973 ns, late and derated (slow) | flat timing, second routes |
-| Spread of arrivals at port registers | at most 0.8 ns | 0.203 ns (slow), within 0.120 ns of their mean | flat timing, second routes |
-| Hold buffers | under 10% of cell area | lane 4.13%, top 4.50% | lane route 2, top route 2 |
-| Static IR drop | 1.5% in the lane and 1.5% in the top | top: pass; lane: see the lane's sign-off record | top sign-off |
-| Starting utilization | 52% at both levels | lane 53.9%, top 22.5% | lane route 2, top route 2 |
+| Setup, top, routed and extracted | clean | pass in sign-off (flow: +0.175 ns at slow, test ports held) | top route 3, top sign-off |
+| Hold, top | clean | pass in sign-off (flow: +0.116 ns slow, +0.067 ns fast) | top route 3, top sign-off |
+| Flat setup and hold across both levels | clean | setup -0.178 ns slow (48), hold -0.148 ns fast (168), all inside the lanes; every hop between levels held (least +0.313 ns) | flat timing, final routes |
+| Clock insertion, clk port to every flop and memory clock pin | at most 5.1 ns | 4.931 ns, late and derated (slow) | flat timing, final routes |
+| Spread of arrivals at port registers | at most 0.8 ns | 0.263 ns (slow), within 0.159 ns of their mean | flat timing, final routes |
+| Hold buffers | under 10% of cell area | lane 4.13%, top 4.64% | lane route 2, top route 3 |
+| Static IR drop | 1.5% in the lane and 1.5% in the top | pass at both levels | lane sign-off, top sign-off |
+| Starting utilization | 52% at both levels | lane 53.9%, top 22.5% | lane route 2, top route 3 |
 | Outline | rectangle of about 4:1 | 5,800.00 x 1,678.32 um, 3.46:1 | top route |
 | Channels between lanes | at most 40 um | 40 um | top route |
 | Size | about 81,000 cells and 19 memories | 135,182 cells without buffers, 19 memories | lane and top synthesis |
-| Router violations | 0 | 0 in the lane (after the ECO) and the top | lane ECO, top route 2 |
-| DRC and LVS | clean, no waiver | lane: main deck and extra rules no marker, LVS 10 of 10 (first route); top: LVS 12 of 13, the lane's inside open | lane sign-off, top sign-off |
+| Router violations | 0 | 0 in the lane (after the ECO) and the top | lane ECO, top route 3 |
+| DRC and LVS | clean, no waiver | lane after the ECO: main deck no marker, LVS 10 of 10 (the extra rules found no marker on the first route); top route 2: main deck no marker, LVS 12 of 13, the lane's inside open | lane sign-off, top sign-off |
 | Mutants caught | at least 85% | 83% (25 of 30) | top sign-off |
 
-The runs are listed in [runs/index.rst](runs/index.rst), and each figure names its run there. The bench and mutant figures come from sign-off's function checks on the top. The top's figures after routing rest on the routed lane's own LEF and Liberty, from lane route 2 before its ECO.
+The runs are listed in [runs/index.rst](runs/index.rst), and each figure names its run there. The bench and mutant figures come from sign-off's function checks on the top. The top's figures after routing rest on the routed lane's own LEF and Liberty: top route 2 on lane route 2's, top route 3 on the lane's after its ECO.
 
 ## RTL freeze
 
@@ -35,13 +35,14 @@ The RTL is frozen at the commit that contains this update. A later change to it 
 
 ## Status
 
-The design is not signed off. Both levels are routed to GDS with no router or antenna violations, and the testbench passes all eight runs with 16.00 pixels a cycle and 847 cycles of latency on every lane. With the wire estimates scaled by corner as sign-off scales the extraction, and a slew bound of 1.0 ns in the flows, the lane's second route passed setup in sign-off (from -1.859 ns), and the top passes setup and hold. The retuned trunk brings every register under the 5.1 ns insertion limit in flat timing (4.973 ns). The project's own checks `make xsim`, `make scan-sim` and `make hold-check` passed in the previous pass and were not run again on these layouts.
+The design is not signed off. Both levels are routed to GDS with no router or antenna violations, and the testbench passes all eight runs with 16.00 pixels a cycle and 847 cycles of latency on every lane. The lane's last whole sign-off run ended `SIGNOFF OPEN`, with 25 checks passing, among them equivalence, gate simulation, power, IR drop, DRC (main deck) and LVS. The top's last whole run, on its second route, passed 26 checks, DRC among them, and ended `SIGNOFF FAIL` only on a stale record row in the pending list. On the final top route every check but DRC and mutants was run: timing, electrical and clock checks pass. Flat timing meets the 5.1 ns insertion limit (4.931 ns) and holds every hop between the levels. `make xsim`, `make scan-sim` and `make hold-check` passed in the previous pass and were not run again on these layouts.
 
 Open (see `signoff/pending`):
 
-- The lane's tree stage hung bank row 0 on a gated clock, which the equivalence check caught. The post-route ECO moves it to the free clock and passes the equivalence check, but it loads a trunk net 698 um from the banks, and after its full reroute the lane misses setup by 0.178 ns and hold by 0.148 ns, with slew over the limit on 5 bank pins. The next pass fixes the tap choice in the tree stage and rebuilds the lane from there.
+- The lane misses setup by 0.178 ns and hold by 0.148 ns, with slew over the limit on 5 bank pins and clock slew at 11 pins. Its second route passed setup in sign-off, but its tree stage hung bank row 0 on a gated clock, which the equivalence check caught. The post-route ECO moves it to the free clock, on a trunk net 698 um from the banks, and reroutes the whole lane, which causes these misses. The next pass fixes the tap choice in the tree stage and rebuilds the lane from there.
 - Mutants are caught at 83% against 85%. The five survivors change no port, which was checked with port traces in all eight runs and 38 more stall seeds.
 - The levels check and the lane's inside in the top's LVS wait for a passing whole run of the lane.
+- No whole sign-off run was made on the final top route, whose DRC takes about two hours.
 - The kit's extra DRC rules are left out of both levels' sign-off, as a release leaves them out above 10,000 cells. They found no marker on the lane's first routed GDS and did not finish on the top in two hours.
 - The top fills 22.5% of its area outside the lanes against the required 52%, because the strip's height is set by the coefficient memory.
 - The block comes to about 135,000 cells without buffers against the requirements' 81,000, at the only setting of `LANE_COLUMNS` (4) that gives 16 pixels a cycle. See the Sizes and cell counts section of the plan.
