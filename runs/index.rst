@@ -265,9 +265,50 @@ finish in this pass.
      - 0 router violations, 0 antenna violations
      - 221,380 um2 (22.5%), 14,451 cells
      - `Top route 2 <top_route_2.rst>`__
+   * - Lane post-route ECO, second pass
+     - aw_lane
+     - bank clock move, slew and hold repair, full reroute, GDS, LEF, Liberty
+     - -1.795 ns (flow, scan_en path), -0.178 ns in sign-off (14 endpoints)
+     - -11.8 ns (flow)
+     - -0.080 ns slow, -0.148 ns fast (sign-off)
+     - 0
+     - 0 router violations, 0 antenna violations
+     - 758,831 um2 (sign-off figure)
+     - `Lane ECO <lane_eco.rst>`__
+   * - Lane sign-off after the ECO
+     - aw_lane
+     - whole sign-off, OPEN, DRC main deck 0 markers, LVS pass
+     - -0.178 ns (func, slow, 14 endpoints)
+     - -1.59 ns
+     - -0.148 ns fast, removal -0.065 ns
+     - not run
+     - 0 markers
+     - as the ECO
+     - `Lane sign-off <lane_signoff.rst>`__
+   * - Top sign-off, whole run on route 2
+     - aw_top
+     - whole sign-off, FAIL on the record row only, DRC main deck 0 markers
+     - pass
+     - 0 ns
+     - pass
+     - not run
+     - 0 markers
+     - as top route 2
+     - `Top sign-off <top_signoff.rst>`__
+   * - Top route 3
+     - aw_top
+     - routing, extraction, GDS; sign-off without DRC and mutants
+     - +0.175 ns (flow, test ports held), pass in sign-off
+     - 0 ns
+     - +0.116 ns slow, +0.067 ns fast
+     - 0
+     - 0 router violations, 0 antenna violations
+     - 221,564 um2 (22.5%), 14,420 cells, 4.64% hold buffers
+     - `Top route 3 <top_route_3.rst>`__
 
 The flat timing of both levels on the routed views is recorded in `Flat
-timing <flat_timing.rst>`__.
+timing <flat_timing.rst>`__. ``runs/signoff.csv`` holds the figures of the
+levels' sign-off runs, written by ``signoff run --record``.
 
 The percentages in the area column are the utilization, of the lane's core
 for the lane and of the area outside the lanes for the top. The open misses
