@@ -577,10 +577,10 @@ The two clocks are asynchronous in both modes. Timing is at
 slow_1p08V_125C with maximum RC and fast_1p32V_m40C with minimum RC, with 5%
 OCV derates, 250 ps of setup uncertainty and 50 ps of hold uncertainty.
 
-Insertion. Every register of the block, the top's port registers included, is
-clocked 4.6 to 5.0 ns after the clk port at the slow corner, under the
-specification's limit of 5.1 ns to every flop and memory clock pin. The
-rasterizer and the blanker driver clock their registers at about 5 ns and
+Insertion. Every register and memory clock pin of the block is clocked within
+the specification's limit of 5.1 ns after the clk port at the slow corner,
+counted with late arrivals and the 5% derate, as flat timing counts them.
+The rasterizer and the blanker driver clock their registers at about 5 ns and
 exchange data with the warper system-synchronously. A tree that clocked the
 port registers at 2.5 ns would take 2.5 ns of raster in's 3.8 ns budget, and
 warped out would change before the blanker driver samples it.
@@ -590,32 +590,29 @@ lane and not padded towards a target. It is identical in all four instances,
 because they are one layout. The top's trunk supplies the rest of the
 insertion. It runs from the clk pin at the centre of the north edge along the
 strip, splits at the channels between lanes 0 and 1 and between lanes 2 and 3,
-and ends at each lane's clk pin at the centre of its north edge. Its delay to a
-lane is the window's middle less the lane's own insertion, which the lane's
-timing view gives. The top's own registers are clocked in the same
-window.
+and ends at each lane's clk pin at the centre of its north edge. It aims the
+top's registers at a mean of 4.6 ns and each lane's latest register at 4.7 ns
+by the lane's timing view, because the latest registers lie about 0.19 ns
+after their mean and the derate adds 5%.
 
 The routed trees give these arrivals after the clk port at the slow corner
-(the *Lane route* and *Top route* run records):
+(the *Top route 3* run record, midpoint arrivals, and *Flat timing*, late and
+derated):
 
 ===============================  =========================  =======================
 Pins                             Arrival, min / mean / max  Off their mean, at most
 ===============================  =========================  =======================
-Lane flops, from the lane's clk  2.274 / 2.520 / 2.910 ns   0.390 ns
-Lane bank clock pins, same       1.771 / 1.924 / 2.077 ns
-Lane port registers, same        2.387 / 2.516 / 2.672 ns   0.152 ns
-Lane clk pins, at the top        2.346 / 2.402 / 2.442 ns
-Lane registers, at the top       3.797 / 4.444 / 5.075 ns
-Top flops                        4.595 / 4.835 / 4.985 ns   0.240 ns
-Top port registers               4.595 / 4.709 / 4.873 ns   0.240 ns
-Top memories                     4.268 / 4.390 / 4.506 ns
+Lane clk pins, at the top        1.682 / 1.726 / 1.766 ns
+Lane registers, by the views     3.745 / 4.211 / 4.674 ns
+Top flops                        4.334 / 4.536 / 4.696 ns   0.202 ns
+Top port registers               4.357 / 4.461 / 4.619 ns   0.179 ns
+Top memories                     4.117 / 4.131 / 4.152 ns
+Latest register, flat timing     4.931 ns
 ===============================  =========================  =======================
 
-Every flop and memory clock pin is within the limit of 5.1 ns. The top's
-registers sit in the window of 4.6 to 5.0 ns, and the lane registers spread
-wider (3.797 to 5.075 ns), because the lane tree is not padded and its own
-spread adds to the trunk's. The lane's bank clock pins arrive about 0.6 ns
-ahead of its flops.
+Every flop and memory clock pin is within the limit of 5.1 ns. The lane
+registers spread wider than the top's, because the lane tree is not padded
+and its own spread adds to the trunk's.
 
 The memory clock pins are taken early to gain read margin. In the lane the
 bank clock pins hang on a branch of their own off the root. Registers on port
