@@ -143,8 +143,26 @@ starts. Its figures are in ``runs/signoff.csv``.
 Top route 3
 -----------
 
-On `Top route 3 <top_route_3.rst>`__ every check but DRC and mutants was run.
-The electrical checks now pass, and the shift mode's removal check from rst_n
-into ``u_core_reset`` (-0.012 ns at fast) led to cutting the reset ports'
-hold checks in shift, where the tester holds them high, with a bound of one
-shift period on their assertion.
+On `Top route 3 <top_route_3.rst>`__ every check but DRC, mutants, levels and
+record was run (4 jobs, then the constraint checks again after a fix):
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed
+   PASS  crossings    8 of 8 items passed
+   PASS  electrical   19 of 19 items passed
+   PASS  slack        39 of 39 items passed
+   PASS  clocks       16 of 16 items passed
+   PASS  gatesim      16 of 16 items passed
+   PASS  power        4 of 4 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  constrained  19 of 19 items passed
+   PASS  sdc          21 of 21 items passed
+
+The electrical checks pass, with the wide clock roots split and slew repaired
+with a 40% margin. The first of these runs found the shift mode's removal
+check from rst_n into ``u_core_reset`` 0.012 ns short at fast. The tester
+holds both resets high while it shifts, so the shift constraints now cut the
+reset ports' hold checks and bound their assertion by one shift period,
+after which slack, constrained, exceptions and sdc passed. LVS of this route
+had not finished when this record was written. No whole run was made on it.
