@@ -164,5 +164,6 @@ with a 40% margin. The first of these runs found the shift mode's removal
 check from rst_n into ``u_core_reset`` 0.012 ns short at fast. The tester
 holds both resets high while it shifts, so the shift constraints now cut the
 reset ports' hold checks and bound their assertion by one shift period,
-after which slack, constrained, exceptions and sdc passed. LVS of this route
-had not finished when this record was written. No whole run was made on it.
+after which slack, constrained, exceptions and sdc passed. LVS passes 12 of
+13 items, the lane's inside open as before. No whole run was made on this
+route.
