@@ -17,7 +17,7 @@ Madura-AW sits between the rasterizer and the blanker driver of one 1,024-beamle
 | Flat setup and hold across both levels | clean | setup -0.178 ns slow (48), hold -0.148 ns fast (168), all inside the lanes; every hop between levels held (least +0.313 ns) | flat timing, final routes |
 | Clock insertion, clk port to every flop and memory clock pin | at most 5.1 ns | 4.931 ns, late and derated (slow) | flat timing, final routes |
 | Spread of arrivals at port registers | at most 0.8 ns | 0.263 ns (slow), within 0.159 ns of their mean | flat timing, final routes |
-| Hold buffers | under 10% of cell area | lane 4.13%, top 4.64% | lane route 2, top route 3 |
+| Hold buffers | under 10% of cell area | lane 4.15%, top 6.57% (hold buffers and delay cells) | `make hold-check` on the lane after its ECO and top route 3 |
 | Static IR drop | 1.5% in the lane and 1.5% in the top | pass at both levels | lane sign-off, top sign-off |
 | Starting utilization | 52% at both levels | lane 53.9%, top 22.5% | lane route 2, top route 3 |
 | Outline | rectangle of about 4:1 | 5,800.00 x 1,678.32 um, 3.46:1 | top route |
@@ -35,7 +35,7 @@ The RTL is frozen at the commit that contains this update. A later change to it 
 
 ## Status
 
-The design is not signed off. Both levels are routed to GDS with no router or antenna violations, and the testbench passes all eight runs with 16.00 pixels a cycle and 847 cycles of latency on every lane. The lane's last whole sign-off run ended `SIGNOFF OPEN`, with 25 checks passing, among them equivalence, gate simulation, power, IR drop, DRC (main deck) and LVS. The top's last whole run, on its second route, passed 26 checks, DRC among them, and ended `SIGNOFF FAIL` only on a stale record row in the pending list. On the final top route every check but DRC and mutants was run: timing, electrical and clock checks pass. Flat timing meets the 5.1 ns insertion limit (4.931 ns) and holds every hop between the levels. `make xsim`, `make scan-sim` and `make hold-check` passed in the previous pass and were not run again on these layouts.
+The design is not signed off. Both levels are routed to GDS with no router or antenna violations, and the testbench passes all eight runs with 16.00 pixels a cycle and 847 cycles of latency on every lane. The lane's last whole sign-off run ended `SIGNOFF OPEN`, with 25 checks passing, among them equivalence, gate simulation, power, IR drop, DRC (main deck) and LVS. The top's last whole run, on its second route, passed 26 checks, DRC among them, and ended `SIGNOFF FAIL` only on a stale record row in the pending list. On the final top route every check but DRC and mutants was run: timing, electrical and clock checks pass. Flat timing meets the 5.1 ns insertion limit (4.931 ns) and holds every hop between the levels. `make xsim` (on the RTL with the reset change) and `make hold-check` pass on these layouts. `make scan-sim` passed in the previous pass and was not run again.
 
 Open (see `signoff/pending`):
 
