@@ -56,7 +56,14 @@
     ],
     "instance": "dut.u_lane0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=halo",
+      "+test=fields",
+      "+test=marks",
+      "+test=stalls +seed=1",
+      "+test=stalls +seed=2",
+      "+test=apb",
+      "+test=core_reset"
     ]
   },
   "spec": "doc/plan.rst",

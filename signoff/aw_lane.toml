@@ -15,6 +15,17 @@ gds = "$lane/aw_lane.gds"
 [decks]
 extra_rules = false
 
+# Lane port checks, around the top's bench: every lane's valid and start-of-field outputs are
+# clear as soon as rst_n falls, in a core reset that lands on a field's first warped beat. The
+# bench reaches the lanes' ports by name, which the lane's netlist keeps. It counts for coverage
+# and mutants but not at a release, where the design's own bench alone is judged.
+[[extra_bench]]
+top = "aw_lane_tb"
+files = ["rtl/aw_sync.sv", "rtl/aw_sram_1p_256x32.sv", "rtl/aw_sram_1p_512x64.sv", "rtl/aw_top.sv", "rtl/aw_ingress.sv",
+         "rtl/aw_egress.sv", "rtl/aw_field_seq.sv", "rtl/aw_fit.sv", "rtl/aw_mac.sv", "rtl/aw_mark_port.sv",
+         "rtl/aw_apb_if.sv", "rtl/aw_regs.sv", "tb/aw_tb.sv", "tb/aw_lane_tb.sv"]
+plusargs = ["+test=core_reset +reset_at=first_beat"]
+
 # modes
 [[mode]]
 name = "func"

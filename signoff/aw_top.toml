@@ -16,6 +16,16 @@ gds = "$top/6_final.gds"
 [decks]
 extra_rules = false
 
+# Internal checks, around the same bench, on the kit's clock gates and memories: gated clocks rise
+# only with their clock, lanes take no beat in core reset, every bank pair is written once for each
+# beat that its lane keeps, a read-data register loads only after its bank's read, and no memory
+# port reads and writes at one edge. This bench counts for coverage and mutants but not at a
+# release, where the design's own bench alone is judged.
+[[extra_bench]]
+top = "aw_inner_tb"
+files = ["tb/aw_tb.sv", "tb/aw_inner_tb.sv"]
+plusargs = ["+test=core_reset", "+test=apb"]
+
 # modes
 [[mode]]
 name = "func"

@@ -1817,6 +1817,7 @@ module aw_tb;
   endtask
 
   task automatic run_core_reset();
+    int waited;
     logic [31:0] old_value;
     logic [31:0] new_value;
     logic [31:0] unused;
@@ -1884,9 +1885,21 @@ module aw_tb;
     await_offer(12 * ROW_BEATS, 20000);
     apb_reset_during(1'b0, STATUS_ADDRESS, '0, 4, weight_address(203), 1, aborted);
 
-    // Nothing that was in flight may appear after a reset this short.
+    // Nothing that was in flight may appear after a reset this short. With +reset_at=first_beat
+    // the reset falls as the field's first warped beat, with its wout_sof, crosses the lanes.
     phase("three-cycle core reset with bursts in flight");
-    await_offer(13 * ROW_BEATS + 40, 20000);
+    if ($test$plusargs("reset_at=first_beat")) begin
+      waited = 0;
+      while (schedule[(core_cycle + 2) % SCHEDULE_SIZE] != 1) begin
+        @(negedge clk);
+        waited++;
+        if (waited > 20000) begin
+          abort("the field's first warped beat was never due");
+        end
+      end
+    end else begin
+      await_offer(13 * ROW_BEATS + 40, 20000);
+    end
     next_rst_n = 1'b0;
     @(negedge rst_n);
     build_play(1, 1);

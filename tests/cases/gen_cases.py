@@ -253,6 +253,37 @@ def on_step(vertex, sixteenths):
     return [slope * slope // 512 + 4096 * sixteenths, slope, 0, 128] + [0] * 6
 
 
+def below_step(vertex, sixteenths, column, depth):
+    """Words of on_step with E(column) exactly `depth` below a 1/16 pixel step.
+
+    A cubic term and small changes to the other three terms are solved ten bits
+    at a time. The column must be odd, and its displacement is 1/16 pixel
+    lower than an E a little higher would give.
+    """
+    words = on_step(vertex, sixteenths)
+    terms = [words[0], words[1], words[3], words[6]]
+    rest = -depth - model.column_sum(terms, column)
+
+    def centred(value, bits):
+        value %= 1 << bits
+        return value - (1 << bits) if value >= 1 << (bits - 1) else value
+
+    cube = centred(rest * pow(column**3, -1, 1 << 10), 10)
+    rest -= cube * column**3
+    square = centred((rest >> 10) * pow(column**2, -1, 1 << 10), 10)
+    rest -= square * 2**10 * column**2
+    slope = centred((rest >> 20) * pow(column, -1, 1 << 10), 10)
+    rest -= slope * 2**20 * column
+    constant = centred(rest >> 30, 12)
+    words[0] += constant
+    words[1] += slope
+    words[3] += square
+    words[6] += cube
+    if model.column_sum([words[0], words[1], words[3], words[6]], column) % 2**42 != 2**42 - depth:
+        raise ValueError(f"column {column} is not {depth} below a step")
+    return words
+
+
 def realistic_polynomial(rng, translation=6.0, cubic=1.5):
     """Translation, scale, rotation and a little cubic, in pixels."""
     rotation = rng.uniform(-1e-3, 1e-3)
@@ -407,6 +438,12 @@ def halo():
     written = (on_step(640, 36), on_step(384, -12))
     sets.append(fitted_set(rng, layout, across, none, rows, written=written))
     rasters.append(bands(noise(rng, 7), vertical_stripes(7, 2, 1)))
+
+    # Put dx of column 161 (lane 0) 1,000 and dy of column 801 (lane 3) 2 below a step, so
+    # that an evaluator whose E comes out even a few units high moves those samples.
+    written = (below_step(128, 20, 161, 1000), below_step(896, -20, 801, 2))
+    sets.append(fitted_set(rng, layout, none, across, rows, written=written))
+    rasters.append(bands(noise(rng, 7), vertical_stripes(4, 2, 1), horizontal_stripes(3, 2, 1)))
     return Case(weights, sets, rasters)
 
 
