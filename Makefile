@@ -82,16 +82,19 @@ lane-picture: lane-report
 # build the clock tree, then repair setup and hold against it
 lane-cts: lane-place
 	$(STAGE) $(LANE_BUILD)/5_cts.odb $(LANE_BUILD)/4_place.odb $(LANE_SDC) \
-	  flow/aw_lane/cts.tcl flow/common/arrivals.tcl flow/common/repair.tcl $(LANE_COMMON) -- \
+	  flow/aw_lane/cts.tcl flow/common/arrivals.tcl flow/common/repair.tcl flow/common/clock_taps.tcl \
+	  $(LANE_COMMON) -- \
 	  $(LANE_OPENROAD) flow/aw_lane/cts.tcl
 
 # Route globally, guard the ports against antennas and route in detail. The stage stops ahead of
-# detailed routing on any overflow or a setup WNS below LANE_ROUTE_WNS at global route.
-LANE_ROUTE_WNS ?= -0.3
+# detailed routing on any overflow or a setup WNS below LANE_ROUTE_WNS at global route. Global
+# routes read pessimistic: lane route 2 left -0.227 ns there and passed setup in sign-off, with
+# the clk port net at 0.30 pF on global routes and 0.18 pF extracted.
+LANE_ROUTE_WNS ?= -0.6
 
 lane-route: lane-cts
 	$(STAGE) $(LANE_BUILD)/6_route.odb $(LANE_BUILD)/5_cts.odb $(LANE_SDC) \
-	  flow/aw_lane/route.tcl flow/common/repair.tcl $(LANE_COMMON) -- \
+	  flow/aw_lane/route.tcl flow/common/repair.tcl flow/common/delay_cells.tcl $(LANE_COMMON) -- \
 	  env ROUTE_WNS_LIMIT=$(LANE_ROUTE_WNS) $(LANE_OPENROAD) flow/aw_lane/route.tcl
 
 # fill, check, extract and write the netlist
@@ -106,7 +109,7 @@ LANE_ECO_DIR := build/lane_eco
 
 lane-eco: lane-final
 	$(STAGE) $(LANE_BUILD)/7_eco.odb $(LANE_BUILD)/6_final.odb $(LANE_SDC) \
-	  flow/aw_lane/eco.tcl $(LANE_COMMON) -- \
+	  flow/aw_lane/eco.tcl flow/common/clock_taps.tcl flow/common/delay_cells.tcl $(LANE_COMMON) -- \
 	  env ECO_DIR=$(LANE_ECO_DIR) $(LANE_OPENROAD) flow/aw_lane/eco.tcl
 
 # stream the layout with the kit's cells and banks

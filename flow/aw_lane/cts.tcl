@@ -4,6 +4,7 @@ source $::env(FLOW_DIR)/common/views.tcl
 source $::env(FLOW_DIR)/common/checks.tcl
 source $::env(FLOW_DIR)/common/arrivals.tcl
 source $::env(FLOW_DIR)/common/repair.tcl
+source $::env(FLOW_DIR)/common/clock_taps.tcl
 read_db $::env(BUILD_DIR)/4_place.odb
 source $::env(FLOW_DIR)/common/constraints.tcl
 set_dont_use [get_lib_cells {*/sg13g2_lgcp_1 */sg13g2_sighold */sg13g2_slgcp_1 */sg13g2_dfrbp_2}]
@@ -34,9 +35,12 @@ clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_
 # sign-off run's fanout check found 16 sinks on two of them).
 split_wide_clock_nets
 
-# Hang the banks of each band on the tree net that reaches them about 0.9 ns before the flops'
-# mean, which leaves them some 0.7 ns early behind their own buffer. Earlier still would take
-# from the enable and address paths into the banks what the read path gains.
+# Hang the banks of each band on a branch of its own from the free-running tree, aimed at 0.7 ns
+# before the flops' mean. Earlier still would take from the enable and address paths into the
+# banks what the read path gains. (Lane route 2: a search over every clock buffer hung row 0 on the
+# bilinear stage's gated clock, which the equivalence check caught; a later ECO that moved it to a
+# trunk net 698 um away delayed that net's subtree and cost hold. The branch now starts beside its
+# tap, which gains one pin.)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set flop_arrivals {}
@@ -46,59 +50,24 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
     lappend flop_arrivals $arrival
   }
 }
-set target [expr {[tcl::mathop::+ {*}$flop_arrivals] / [llength $flop_arrivals] - 0.9}]
-set dbu [$block getDbUnitsPerMicron]
-set buffer_master [[ord::get_db] findMaster sg13g2_buf_8]
+set flop_mean [expr {[tcl::mathop::+ {*}$flop_arrivals] / [llength $flop_arrivals]}]
 set bands {}
 foreach iterm $bank_clock_pins {
   regexp {u_bank_([01])_[01]} [[$iterm getInst] getName] -> row
   dict lappend bands $row $iterm
 }
-dict for {row iterms} $bands {
-  set x 0
-  set y 0
-  foreach iterm $iterms {
-    lassign [$iterm getAvgXY] found pin_x pin_y
-    incr x $pin_x
-    incr y $pin_y
-  }
-  set x [expr {$x / [llength $iterms]}]
-  set y [expr {$y / [llength $iterms]}]
-
-  # weigh each ns off the target like 1 mm of extra wire
-  set best ""
-  foreach inst [$block getInsts] {
-    if {![string match clkbuf_* [$inst getName]]} {
-      continue
-    }
-    set net [[$inst findITerm X] getNet]
-    if {[llength [$net getITerms]] >= 8} {
-      continue
-    }
-    lassign [$inst getLocation] buffer_x buffer_y
-    set distance [expr {(abs($buffer_x - $x) + abs($buffer_y - $y)) / double($dbu)}]
-    set arrival [get_property [get_pins [$inst getName]/X] arrival_max_rise]
-    set score [expr {abs($arrival - $target) + $distance / 1000.0}]
-    if {$best eq "" || $score < [lindex $best 0]} {
-      set best [list $score $net $arrival $distance]
-    }
-  }
-  lassign $best score tap_net arrival distance
-
-  set buffer [odb::dbInst_create $block $buffer_master bank_clock_buffer_$row]
-  set net [odb::dbNet_create $block bank_clock_$row]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect $tap_net
-  [$buffer findITerm X] connect $net
-  foreach iterm $iterms {
-    $iterm connect $net
-  }
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  puts [format "Bank clock buffer %s: %d pins of row %d on %s, %.3f ns against %.3f ns, %.0f um away" \
-    [$buffer getName] [llength $iterms] $row [$tap_net getName] $arrival $target $distance]
+foreach line [hang_bank_branches $bands [expr {$flop_mean - 0.7}]] {
+  puts $line
 }
 detailed_placement
+
+# the branches' arrivals at the bank pins after legalization
+estimate_parasitics -placement
+foreach iterm $bank_clock_pins {
+  set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  puts [format "Bank clock pin %s on %s: %.3f ns, flops' mean %.3f ns" [get_full_name $pin] \
+    [[$iterm getNet] getName] [get_property $pin arrival_max_rise] $flop_mean]
+}
 
 # Time against the tree: port budgets now follow the mean arrival at the registers.
 set ::clock_tree_built 1
@@ -113,7 +82,10 @@ set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] 1
 }
-repair_timing -setup -verbose
+# Repair setup with a margin of 0.3 ns, because global routes read the clock and data wires round
+# the banks as detours that the placement estimate misses (lane route 3: -0.778 ns after repair at
+# global route without the margin, -0.526 ns with it).
+repair_timing -setup -setup_margin 0.3 -verbose
 
 # strip rebuffer strings, then finish without new buffers
 if {[remove_rebuffer_chains]} {

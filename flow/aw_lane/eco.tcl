@@ -2,6 +2,8 @@
 
 source $::env(FLOW_DIR)/common/views.tcl
 source $::env(FLOW_DIR)/common/checks.tcl
+source $::env(FLOW_DIR)/common/clock_taps.tcl
+source $::env(FLOW_DIR)/common/delay_cells.tcl
 read_db $::env(BUILD_DIR)/6_final.odb
 set ::clock_tree_built 1
 source $::env(FLOW_DIR)/common/constraints.tcl
@@ -64,6 +66,50 @@ set before [timing_figures]
 puts "Before the ECO: $before"
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/7_eco_electrical_before.rpt
 
+# Pass the routed lane through unchanged when it needs nothing: every slack met at both corners on
+# the scaled extraction, no slew, capacitance or fanout miss, and both bank rows on the free clock.
+set needs {}
+foreach row {0 1} {
+  if {![on_free_clock [$block findInst bank_clock_buffer_$row]]} {
+    lappend needs "bank row $row on a gated clock"
+  }
+}
+foreach {label figure} [list "setup at slow" [lindex $before 0] "hold at slow" [lindex $before 2] \
+                          "setup at fast" [lindex $before 4] "hold at fast" [lindex $before 6]] {
+  if {$figure < 0.0} {
+    lappend needs [format "%s %.3f ns" $label $figure]
+  }
+}
+foreach label {slew capacitance fanout} count [lrange $before 8 10] {
+  if {$count > 0} {
+    lappend needs "$count $label misses"
+  }
+}
+if {![llength $needs]} {
+  foreach suffix {odb def v spef _slow.spef _fast.spef} {
+    set dot [expr {[string index $suffix 0] eq "_" ? "" : "."}]
+    file copy -force $::env(BUILD_DIR)/6_final$dot$suffix $::env(BUILD_DIR)/7_eco$dot$suffix
+  }
+  foreach scene {slow fast} {
+    report_checks -path_delay max -scenes $scene -group_path_count 10 -fields {slew cap fanout} -digits 3 \
+      > $reports/7_eco_setup_$scene.rpt
+    report_checks -path_delay min -scenes $scene -group_path_count 10 -fields {slew cap fanout} -digits 3 \
+      > $reports/7_eco_hold_$scene.rpt
+  }
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/7_eco_electrical.rpt
+  set lines [list "parasitics: extracted with IHP_rcx_patterns.rules, capacitance x1.12 at slow and x0.88 at fast" \
+    "no ECO needed: 7_eco is 6_final unchanged" \
+    [format "setup WNS %.3f ns at slow, %.3f ns at fast; hold WNS %.3f ns at slow, %.3f ns at fast" \
+      [lindex $before 0] [lindex $before 4] [lindex $before 2] [lindex $before 6]] \
+    "slew, capacitance, fanout misses: [lrange $before 8 10]"]
+  set summary [open $reports/7_eco_summary.txt w]
+  puts $summary [join $lines \n]
+  close $summary
+  puts [join $lines \n]
+  exit
+}
+puts "ECO needed for: [join $needs {; }]"
+
 # note each cell and each net's pins, to find what the edits touch
 set old_cells [dict create]
 foreach inst [$block getInsts] {
@@ -91,30 +137,6 @@ set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-Metal5 0.15
-
-# Tell whether a clock buffer hangs on the free-running clock: follow its input back through
-# buffers alone to the clk port. A gated branch ends on a clock gate instead.
-proc on_free_clock {inst} {
-  set clock_net [[[[ord::get_db_block] findBTerm clk] getNet] getName]
-  for {set depth 0} {$depth < 32} {incr depth} {
-    set net [[$inst findITerm A] getNet]
-    if {$net eq "NULL"} {
-      return 0
-    }
-    if {[$net getName] eq $clock_net} {
-      return 1
-    }
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-      return 0
-    }
-    set inst [$driver getInst]
-    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
-      return 0
-    }
-  }
-  return 0
-}
 
 # Move each bank clock buffer that the tree stage hung on a gated branch to the free-running clock
 # (lane sign-off run: the equivalence check found bank row 0 on the bilinear stage's gated clock).
@@ -161,19 +183,7 @@ repair_design -slew_margin 25 -cap_margin 10 -verbose
 # Repair hold with a small margin. Repair can leave a few endpoints (RSZ-0064), so each one left
 # gets a delay cell in front of its pin.
 repair_timing -hold -hold_margin 0.03 -verbose
-set delay_cells 0
-foreach scene {fast slow} {
-  foreach path_end [find_timing_paths -path_delay min -scenes $scene -slack_max 0.0 \
-                      -group_path_count 100 -endpoint_path_count 1] {
-    set pin [$path_end pin]
-    set net [get_nets -of_objects $pin]
-    incr delay_cells
-    insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -net [get_full_name $net] \
-      -load_pins [list [get_full_name $pin]] -buffer_name hold_eco_$delay_cells \
-      -net_name hold_eco_net_$delay_cells
-    puts "Delay cell hold_eco_$delay_cells before [get_full_name $pin], slack [format %.3f [sta::time_sta_ui [$path_end slack]]] ns at $scene"
-  }
-}
+set delay_cells [insert_hold_delay_cells 0.0 0.3 hold_eco]
 
 # Legalize new and resized cells only, with every other cell locked where it stands.
 set locked {}

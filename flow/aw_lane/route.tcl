@@ -3,6 +3,7 @@
 source $::env(FLOW_DIR)/common/views.tcl
 source $::env(FLOW_DIR)/common/checks.tcl
 source $::env(FLOW_DIR)/common/repair.tcl
+source $::env(FLOW_DIR)/common/delay_cells.tcl
 read_db $::env(BUILD_DIR)/5_cts.odb
 set ::clock_tree_built 1
 source $::env(FLOW_DIR)/common/constraints.tcl
@@ -44,10 +45,11 @@ set_global_routing_layer_adjustment Metal4-Metal5 0.15
 global_route -congestion_iterations 50 -verbose
 
 # Repair against the global routes, which detour where placement estimates saw straight wires.
-# Slew is repaired with a margin of 25%, because the banks' data pins allow 0.476 ns at the typical
-# corner against 0.595 ns at the slow one, and only those two corners are loaded here.
+# Slew is repaired with a margin of 40%: the banks' data pins allow 0.476 ns at the typical corner
+# against 0.595 ns at the slow one, only those two corners are loaded here, and lane route 2, at a
+# margin of 25%, still left A_MEN and A_WEN of bank row 0 at 0.65 ns on the extracted wires.
 estimate_parasitics -global_routing
-repair_design -slew_margin 25 -cap_margin 10
+repair_design -slew_margin 40 -cap_margin 20
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
@@ -58,6 +60,11 @@ global_route -end_incremental
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 0.1 -verbose
 repair_timing -hold -hold_margin 0.15 -verbose
+
+# Lane route 2: hold repair stalled at +0.043 ns on scan inputs, which read -0.058 ns at fast on the
+# extracted wires. Give each endpoint still under 0.1 ns a delay cell, where setup has 1 ns to spare.
+estimate_parasitics -global_routing
+insert_hold_delay_cells 0.1 1.0 hold_route
 
 # route the repairs again and read the congestion table
 global_route -start_incremental
