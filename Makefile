@@ -22,6 +22,10 @@ LANE_COMMON := flow/common/views.tcl flow/common/constraints.tcl flow/common/che
 LANE_THREADS ?= 8
 LANE_OPENROAD = env FLOW_DIR=flow BUILD_DIR=$(LANE_BUILD) NUM_CORES=$(LANE_THREADS) \
   MACROS="$(LANE_MACROS)" SDC_FILE=$(LANE_SDC) openroad -no_init -no_splash -exit
+# Routing and extraction repeat exactly only at one thread count, so it is pinned.
+LANE_ROUTE_THREADS ?= 7
+LANE_OPENROAD_ROUTE = env FLOW_DIR=flow BUILD_DIR=$(LANE_BUILD) NUM_CORES=$(LANE_ROUTE_THREADS) \
+  MACROS="$(LANE_MACROS)" SDC_FILE=$(LANE_SDC) openroad -no_init -no_splash -exit
 LANE_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
   $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
   $(foreach macro,$(LANE_MACROS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(macro).lef)
@@ -95,13 +99,13 @@ LANE_ROUTE_WNS ?= -0.6
 lane-route: lane-cts
 	$(STAGE) $(LANE_BUILD)/6_route.odb $(LANE_BUILD)/5_cts.odb $(LANE_SDC) \
 	  flow/aw_lane/route.tcl flow/common/repair.tcl flow/common/delay_cells.tcl $(LANE_COMMON) -- \
-	  env ROUTE_WNS_LIMIT=$(LANE_ROUTE_WNS) $(LANE_OPENROAD) flow/aw_lane/route.tcl
+	  env ROUTE_WNS_LIMIT=$(LANE_ROUTE_WNS) $(LANE_OPENROAD_ROUTE) flow/aw_lane/route.tcl
 
 # fill, check, extract and write the netlist
 lane-final: lane-route
 	$(STAGE) $(LANE_BUILD)/6_final.odb $(LANE_BUILD)/6_route.odb $(LANE_SDC) \
 	  flow/aw_lane/final.tcl flow/common/arrivals.tcl $(LANE_COMMON) -- \
-	  $(LANE_OPENROAD) flow/aw_lane/final.tcl
+	  $(LANE_OPENROAD_ROUTE) flow/aw_lane/final.tcl
 
 # Patch the routed lane against its extracted wires and route the changes. The scratch folder
 # keeps the extracted parasitics from before and after.

@@ -138,43 +138,20 @@ set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-Metal5 0.15
 
-# Move each bank clock buffer that the tree stage hung on a gated branch to the free-running clock
-# (lane sign-off run: the equivalence check found bank row 0 on the bilinear stage's gated clock).
-# Take a trunk net, so that no leaf's registers see the extra load, whose arrival is nearest the
-# old one, and weigh each ns off it like 1 mm of extra wire.
-set dbu [$block getDbUnitsPerMicron]
+# A bank row on a gated clock is the tree stage's to fix, with the whole route after it.
 foreach row {0 1} {
-  set buffer [$block findInst bank_clock_buffer_$row]
-  if {[on_free_clock $buffer]} {
-    continue
+  if {![on_free_clock [$block findInst bank_clock_buffer_$row]]} {
+    error "bank row $row hangs on a gated clock: rebuild the lane from its tree stage"
   }
-  set old_net [[$buffer findITerm A] getNet]
-  set old_arrival [get_property [get_pins [$buffer getName]/A] arrival_max_rise]
-  lassign [$buffer getLocation] x y
-  set best ""
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![string match clkbuf_* $name] || [string match *leaf* $name] || ![on_free_clock $inst]} {
-      continue
-    }
-    set net [[$inst findITerm X] getNet]
-    if {[llength [$net getITerms]] >= 8} {
-      continue
-    }
-    lassign [$inst getLocation] buffer_x buffer_y
-    set distance [expr {(abs($buffer_x - $x) + abs($buffer_y - $y)) / double($dbu)}]
-    set arrival [get_property [get_pins $name/X] arrival_max_rise]
-    set score [expr {abs($arrival - $old_arrival) + $distance / 1000.0}]
-    if {$best eq "" || $score < [lindex $best 0]} {
-      set best [list $score $net $arrival $distance]
-    }
-  }
-  lassign $best score net arrival distance
-  [$buffer findITerm A] disconnect
-  [$buffer findITerm A] connect $net
-  puts [format "Bank clock buffer %s: from %s (%.3f ns) to %s (%.3f ns), %.0f um away" [$buffer getName] \
-    [$old_net getName] $old_arrival [$net getName] $arrival $distance]
 }
+
+# Start incremental global routing before any edit, so that only the nets that change get new
+# global routes and every other wire stays as routed.
+global_route -start_incremental
+
+# Repair setup on the extracted parasitics, by sizing and pin swaps, since a net with extracted
+# wires cannot be buffered (RSZ-0075).
+repair_timing -setup -setup_margin 0.05 -skip_buffering -verbose
 
 # Repair slew and capacitance with a margin of 25%, because the banks' pins allow 0.476 ns at the
 # typical corner against 0.595 ns at the slow one, and only those two corners are loaded.
@@ -251,14 +228,6 @@ foreach net [$block getNets] {
     dict set touched_nets $name $net
   }
 }
-# Drop every signal wire and route the whole lane again on the new global routes. With only the
-# touched nets dropped, the detailed router kept the old wires as fixed and ended its first pass
-# with 408,982 violations, mostly shorts on Metal3 to Metal5.
-foreach net [$block getNets] {
-  if {![$net isSpecial]} {
-    dict set touched_nets [$net getName] $net
-  }
-}
 set unwired 0
 dict for {name net} $touched_nets {
   set wire [$net getWire]
@@ -269,13 +238,9 @@ dict for {name net} $touched_nets {
 }
 puts "Nets touched [dict size $touched_nets], wires dropped $unwired"
 
-# Route globally from scratch: with every wire dropped, incremental global routing took one net at
-# a time and had not ended after 20 minutes.
-global_route -congestion_iterations 50 -verbose -congestion_report_file $scratch/7_eco_congestion.rpt
-
-# Repair antennas on the global routes, then route in detail and repair what antennas the
-# detailed routes still break.
-repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 40
+# Route the touched nets globally, then in detail around the kept wires, and repair what antennas
+# the new routes break.
+global_route -end_incremental -verbose -congestion_report_file $scratch/7_eco_congestion.rpt
 check_placement -verbose
 detailed_route -output_drc $reports/7_eco_drc.rpt -verbose 1
 for {set round 1} {$round <= 2 && [check_antennas]} {incr round} {
