@@ -108,13 +108,16 @@ lane-final: lane-route
 	  $(LANE_OPENROAD_ROUTE) flow/aw_lane/final.tcl
 
 # Patch the routed lane against its extracted wires and route the changes. The scratch folder
-# keeps the extracted parasitics from before and after.
+# keeps the extracted parasitics from before and after. The patch is off by default
+# (LANE_ECO_APPLY=0), because its incremental route stops with DRT-1010 on kept wires at the
+# banks' pins; the stage then passes the routed lane through and reports what it would mend.
 LANE_ECO_DIR := build/lane_eco
+LANE_ECO_APPLY ?= 0
 
 lane-eco: lane-final
 	$(STAGE) $(LANE_BUILD)/7_eco.odb $(LANE_BUILD)/6_final.odb $(LANE_SDC) \
 	  flow/aw_lane/eco.tcl flow/common/clock_taps.tcl flow/common/delay_cells.tcl $(LANE_COMMON) -- \
-	  env ECO_DIR=$(LANE_ECO_DIR) $(LANE_OPENROAD) flow/aw_lane/eco.tcl
+	  env ECO_DIR=$(LANE_ECO_DIR) ECO_APPLY=$(LANE_ECO_APPLY) $(LANE_OPENROAD) flow/aw_lane/eco.tcl
 
 # stream the layout with the kit's cells and banks
 LANE_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2

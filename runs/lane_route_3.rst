@@ -54,3 +54,34 @@ had 0.15 ns of skew and +0.628 ns of slack.
 
 The flow now repairs setup with a margin of 0.3 ns in the tree stage and
 stops ahead of detailed routing below -0.6 ns at global route (was -0.3 ns).
+
+Hold repair at global route
+---------------------------
+
+The run that went on to detailed routing with the setup margin ended, on the
+flow's own extraction, at -0.412 ns of setup, -0.015 ns of hold at fast and
+2,082 hold buffers (4.46% of the cell area). Its worst setup path,
+``u_lane_seq.start`` to ``u_window.g_stage[0].field[29]``, carries four
+``sg13g2_dlygate4sd3_1`` cells (2.75 ns) that hold repair at global route put
+there, against clocks that the global routes read late. Two routes from the
+same tree then tried less hold repair there:
+
+=======================================  ==========  ==========  ==========  =============
+Hold repair at global route              Setup,      Hold,       Hold,       Hold buffers
+                                         slow        slow        fast
+=======================================  ==========  ==========  ==========  =============
+0.15 ns margin (first routed run)        -0.412 ns   +0.050 ns   -0.015 ns   4.46%
+0.05 ns margin, 0.5 ns of setup kept     -0.017 ns   -0.086 ns   -0.091 ns   1.80%
+none, delay cells on leftovers only      +0.035 ns   -0.097 ns   -0.154 ns   1.35%
+=======================================  ==========  ==========  ==========  =============
+
+All three routed with no overflow, no router violation and no antenna
+violation. The second (hold TNS -0.415 ns at fast, against -1.934 ns for the
+third) was kept: the flow's route stage now repairs hold with a margin of
+0.05 ns and keeps 0.5 ns of setup on every path that gains a buffer. The two
+trial routes ran at 7 threads, which the flow now pins for routing and
+extraction.
+
+The remaining hold misses at fast are short paths inside the line buffer
+(``u_line_buf.g_bank[1].data[14]`` to ``read_done[1]``, -0.091 ns) and into
+the window stage, which the ECO stage repairs.

@@ -85,7 +85,9 @@ foreach label {slew capacitance fanout} count [lrange $before 8 10] {
     lappend needs "$count $label misses"
   }
 }
-if {![llength $needs]} {
+# ECO_APPLY=0 passes the lane through too: the incremental route stops with DRT-1010 on kept
+# wires that meet the banks' pins off the track grid (lane route 3).
+if {![llength $needs] || !$::env(ECO_APPLY)} {
   foreach suffix {odb def v spef _slow.spef _fast.spef} {
     set dot [expr {[string index $suffix 0] eq "_" ? "" : "."}]
     file copy -force $::env(BUILD_DIR)/6_final$dot$suffix $::env(BUILD_DIR)/7_eco$dot$suffix
@@ -98,7 +100,7 @@ if {![llength $needs]} {
   }
   report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/7_eco_electrical.rpt
   set lines [list "parasitics: extracted with IHP_rcx_patterns.rules, capacitance x1.12 at slow and x0.88 at fast" \
-    "no ECO needed: 7_eco is 6_final unchanged" \
+    [expr {[llength $needs] ? "ECO not applied (ECO_APPLY=0), needed for: [join $needs {; }]; 7_eco is 6_final unchanged" : "no ECO needed: 7_eco is 6_final unchanged"}] \
     [format "setup WNS %.3f ns at slow, %.3f ns at fast; hold WNS %.3f ns at slow, %.3f ns at fast" \
       [lindex $before 0] [lindex $before 4] [lindex $before 2] [lindex $before 6]] \
     "slew, capacitance, fanout misses: [lrange $before 8 10]"]
@@ -132,11 +134,15 @@ foreach net [$block getNets] {
   }
 }
 
+# Start incremental global routing before any edit, so that only the changed nets get new global
+# routes and every other wire stays as routed. Any edit before it, even a resize, crashes the
+# router's net callback (signal 11 in GlobalRouter::addDirtyNet).
 remove_fillers
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-Metal5 0.15
+global_route -start_incremental
 
 # A bank row on a gated clock is the tree stage's to fix, with the whole route after it.
 foreach row {0 1} {
@@ -145,22 +151,15 @@ foreach row {0 1} {
   }
 }
 
-# Start incremental global routing before any edit, so that only the nets that change get new
-# global routes and every other wire stays as routed.
-global_route -start_incremental
-
-# Repair setup on the extracted parasitics, by sizing and pin swaps, since a net with extracted
+# Repair setup on the extracted parasitics by sizing and pin swaps, since a net with extracted
 # wires cannot be buffered (RSZ-0075).
-repair_timing -setup -setup_margin 0.05 -skip_buffering -verbose
+repair_timing -setup -setup_margin 0.05 -skip_buffering -skip_buffer_removal -skip_gate_cloning -verbose
 
-# Repair slew and capacitance with a margin of 25%, because the banks' pins allow 0.476 ns at the
-# typical corner against 0.595 ns at the slow one, and only those two corners are loaded.
-repair_design -slew_margin 25 -cap_margin 10 -verbose
-
-# Repair hold with a small margin. Repair can leave a few endpoints (RSZ-0064), so each one left
-# gets a delay cell in front of its pin.
-repair_timing -hold -hold_margin 0.03 -verbose
-set delay_cells [insert_hold_delay_cells 0.0 0.3 hold_eco]
+# Mend hold with delay cells in front of the endpoints, in two rounds. The resizer's own hold and
+# slew repair is left out, because with incremental routing started it reads each net that it
+# changes from global routes that do not exist yet (RSZ-0074).
+set delay_cells [insert_hold_delay_cells 0.03 0.3 hold_eco]
+incr delay_cells [insert_hold_delay_cells 0.0 0.3 hold_eco_2]
 
 # Legalize new and resized cells only, with every other cell locked where it stands.
 set locked {}
