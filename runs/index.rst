@@ -245,7 +245,7 @@ finish in this pass.
      - 0 router violations, 0 antenna violations
      - 758,105 um2 (60.9%), 46,521 cells, 4.13% hold buffers
      - `Lane route 2 <lane_route_2.rst>`__
-   * - Lane route 3, tree fix
+   * - Lane route 2, third run (free-clock tap)
      - aw_lane
      - global route, hold repair stalled, stopped
      - -0.474 ns at global route after repair
@@ -305,6 +305,57 @@ finish in this pass.
      - 0 router violations, 0 antenna violations
      - 221,564 um2 (22.5%), 14,420 cells, 4.64% hold buffers
      - `Top route 3 <top_route_3.rst>`__
+
+   * - Lane route 3, first run
+     - aw_lane
+     - global route, stopped below the setup limit
+     - -0.774 ns at global route after repair (from -1.533 ns)
+     - not kept
+     - -0.174 ns fast at global route
+     - 0
+     - not reached
+     - not kept
+     - `Lane route 3 <lane_route_3.rst>`__
+   * - Lane route 3, trials at global route
+     - aw_lane
+     - global route (two trials: route 2's script, tree setup margin 0.3 ns)
+     - -0.778 ns and -0.526 ns after repair
+     - -9.0 ns (second trial)
+     - +0.108 ns fast (second trial)
+     - 0
+     - not reached
+     - not kept
+     - `Lane route 3 <lane_route_3.rst>`__
+   * - Lane route 3, hold margin 0.15 ns
+     - aw_lane
+     - routing, extraction
+     - -0.412 ns (flow, extracted)
+     - -1.24 ns
+     - +0.050 ns slow, -0.015 ns fast
+     - 0
+     - 0 router violations, 0 antenna violations
+     - 763,503 um2 (61.2%), 4.46% hold buffers
+     - `Lane route 3 <lane_route_3.rst>`__
+   * - Lane route 3, no hold repair at global route
+     - aw_lane
+     - routing, extraction (trial)
+     - +0.035 ns (flow, extracted)
+     - 0 ns
+     - -0.097 ns slow, -0.154 ns fast
+     - 0
+     - 0 router violations, 0 antenna violations
+     - 739,366 um2 (59.9%), 1.35% hold buffers
+     - `Lane route 3 <lane_route_3.rst>`__
+   * - Lane route 3, hold margin 0.05 ns (final)
+     - aw_lane
+     - routing, extraction, GDS, LEF, Liberty; ECO stopped (DRT-1010)
+     - -0.017 ns (flow, extracted)
+     - -0.017 ns
+     - -0.086 ns slow, -0.091 ns fast
+     - 0
+     - 0 router violations, 0 antenna violations
+     - 742,855 um2 (60.1%), 1.80% hold buffers
+     - `Lane route 3 <lane_route_3.rst>`__
 
 The flat timing of both levels on the routed views is recorded in `Flat
 timing <flat_timing.rst>`__. ``runs/signoff.csv`` holds the figures of the

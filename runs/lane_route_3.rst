@@ -85,3 +85,48 @@ extraction.
 The remaining hold misses at fast are short paths inside the line buffer
 (``u_line_buf.g_bank[1].data[14]`` to ``read_done[1]``, -0.091 ns) and into
 the window stage, which the ECO stage repairs.
+
+ECO stage
+---------
+
+The ECO stage now patches the routed lane in place: sizing for setup on the
+extracted parasitics, a delay cell in front of each hold endpoint under
+0.03 ns, and incremental global and detailed routing of the changed nets
+only, with every other wire kept. A trial of the incremental route on the
+first routed run (two delay cells) converged to 0 violations after four
+passes (44 minutes at 2 threads). On the final route it made these edits:
+
+.. code-block:: text
+
+   ECO needed for: setup at slow -0.017 ns; hold at slow -0.086 ns; hold at fast -0.091 ns; 22 slew misses; 4 fanout misses
+   [INFO RSZ-0051] Resized 1 instances: 1 up, 0 up match, 0 down, 0 VT
+   Delay cell hold_eco_1 before u_line_buf.read_done[1]$_DFF_PN0_/SCD, hold slack -0.091 ns at fast, setup slack 7.460 ns
+   Cells added 39, removed 0, resized 1, moved 0
+   [INFO GRT-0009] rerouting 49 nets.
+
+and its detailed route then stopped on wires that it had itself written in
+the route stage, where they meet the banks' pins off the track grid:
+
+.. code-block:: text
+
+   [ERROR DRT-1010] Unsupported non-orthogonal wire begin=(351.36, 702.66) end=(351.82, 703.21), layer Metal2 on net net2226
+   [ERROR DRT-1010] Unsupported non-orthogonal wire begin=(400.285, 140.62) end=(399.36, 141.12), layer Metal2 on net net110
+
+Three earlier tries of the same stage stopped sooner, and set its order:
+any edit ahead of ``global_route -start_incremental``, even a resize,
+crashed the router's net callback (signal 11 in
+``GlobalRouter::addDirtyNet``), and with incremental routing started, the
+resizer's own slew and hold repair read each changed net from global routes
+that did not exist yet (RSZ-0074). The ECO is therefore off by default
+(``LANE_ECO_APPLY=0``): the stage passes the routed lane through and writes
+what it would mend into its summary. Dropping the wires of the nets on the
+banks' pins as well is the next thing to try; in the first ECO pass that
+gave DRT-1010 on the ports instead.
+
+The four fanout misses of the flow's own report are antenna diodes on
+repaired nets, which sign-off does not count, and the 22 slew misses are
+against the flow's own 1.0 ns bound.
+
+.. image:: aw_lane_route.png
+   :width: 500
+   :alt: Lane route 3, with the bank column in the middle
