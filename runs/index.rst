@@ -356,6 +356,26 @@ finish in this pass.
      - 0 router violations, 0 antenna violations
      - 742,855 um2 (60.1%), 1.80% hold buffers
      - `Lane route 3 <lane_route_3.rst>`__
+   * - Lane sign-off, whole run on lane route 3
+     - aw_lane
+     - whole sign-off, OPEN, DRC main deck 0 markers, LVS pass, mutants 28 of 30
+     - -0.017 ns (func, slow, 1 endpoint)
+     - -0.017 ns
+     - -0.091 ns fast (15 endpoints), removal pass
+     - not run
+     - 0 markers
+     - 742,855 um2 (60.1%)
+     - `Lane sign-off <lane_signoff.rst>`__
+   * - Top route 4
+     - aw_top
+     - clock tree, routing, extraction, GDS on lane route 3's views
+     - +0.394 ns (flow, test ports held)
+     - 0 ns
+     - +0.031 ns slow, +0.035 ns fast
+     - 0
+     - 0 router violations, 0 antenna violations
+     - 221,723 um2 (22.5%), 14,436 cells, 4.63% hold buffers
+     - `Top route 4 <top_route_4.rst>`__
 
 The flat timing of both levels on the routed views is recorded in `Flat
 timing <flat_timing.rst>`__. ``runs/signoff.csv`` holds the figures of the

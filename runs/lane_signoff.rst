@@ -167,3 +167,37 @@ check passed all 19 figures against those that the first run wrote to
 .. code-block:: text
 
    SIGNOFF OPEN aw_lane (not signed off): 25 passed; open: mutants, slack, clocks, electrical; not applicable: frozen, rebuilt, levels, goals, faults
+
+Whole run on lane route 3
+-------------------------
+
+A whole run with ``--record`` on `Lane route 3 <lane_route_3.rst>`__, with
+the mutant bench changes of this pass and the pending list corrected before it
+started, ended ``SIGNOFF OPEN`` in 25 minutes:
+
+===================================================  ==========================
+Check                                                Result
+===================================================  ==========================
+lock, design, size, structure, crossings, equiv,     pass
+bench, parasitics, electrical, corners, antenna,
+power, placement, coverage, routing, gatesim (16 of
+16), exceptions, constrained, sdc, lvs (10 of 10),
+grid, drc (main deck, no marker)
+mutants                                              pass, 28 of 30 (93%),
+                                                     control 20 of 20
+slack                                                setup -0.017 ns slow (1
+                                                     endpoint), hold -0.091 ns
+                                                     fast (15), -0.086 ns slow
+                                                     (3), -0.079 ns typ (5);
+                                                     removal pass
+clocks                                               slew 334 ps at typ on 19
+                                                     pins (skew 0.607 ns)
+===================================================  ==========================
+
+Equivalence passes with both bank rows on the free clock, and the bank pins'
+slew passes at every corner. The power check gives 23.56 mW for the lane in
+the workload run, and the IR drop 0.10%.
+
+.. code-block:: text
+
+   SIGNOFF OPEN aw_lane (not signed off): 26 passed; open: slack, clocks; not applicable: frozen, rebuilt, levels, goals, faults, record
