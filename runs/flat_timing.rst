@@ -100,8 +100,8 @@ lane's ECO repairs them.
    MISS shift-fast: hold WNS -0.045 ns, 12 endpoints
    FLAT TIMING FAIL
 
-Final routes
-------------
+Previous routes
+---------------
 
 ``make flat-timing`` on `Top route 3 <top_route_3.rst>`__ and the lane after
 its ECO (`Lane post-route ECO <lane_eco.rst>`__), in both modes at both
@@ -128,3 +128,37 @@ Port-register arrivals, offset and spread   0.159, 0.263 ns     0.061, 0.099 ns
    MISS shift-slow: hold WNS -0.008 ns, 4 endpoints
    MISS shift-fast: hold WNS -0.148 ns, 160 endpoints
    FLAT TIMING FAIL
+
+Final routes
+------------
+
+``make flat-timing`` on `Top route 4 <top_route_4.rst>`__ and `Lane route 3
+<lane_route_3.rst>`__, in both modes at both corners. Insertion, port
+registers and every hop between the levels meet their limits. The setup and
+hold misses are the lane's own, the same in all four instances, as in the
+lane's sign-off run:
+
+==========================================  ==================  ==================
+Figure                                      func, slow          func, fast
+==========================================  ==================  ==================
+Setup WNS                                   -0.017 ns (4)       +2.779 ns
+Hold WNS                                    -0.022 ns (4)       -0.083 ns (48)
+Least hop hold (lane 3 to the top)          +0.672 ns           +0.283 ns
+Latest clock insertion                      4.961 ns            2.276 ns
+Latest by level, slow                       top 4.892 ns, lanes 4.843 to 4.961 ns
+Port-register arrivals, offset and spread   0.177, 0.262 ns     0.065, 0.096 ns
+==========================================  ==================  ==================
+
+.. code-block:: text
+
+   MISS func-slow: setup WNS -0.017 ns, 4 endpoints
+   MISS func-slow: hold WNS -0.022 ns, 4 endpoints
+   MISS func-fast: hold WNS -0.083 ns, 48 endpoints
+   MISS shift-slow: hold WNS -0.022 ns, 4 endpoints
+   MISS shift-fast: hold WNS -0.083 ns, 48 endpoints
+   FLAT TIMING FAIL
+
+The shift sessions match func, because sign-off's shift constraints hold the
+same clock tree. Hold inside a lane reads slightly better flat (-0.083 ns at
+fast) than in the lane's own sign-off run (-0.091 ns), where the lane's input
+ports are driven by the SDC's driving cell.
