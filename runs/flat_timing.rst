@@ -160,5 +160,5 @@ Port-register arrivals, offset and spread   0.177, 0.262 ns     0.065, 0.096 ns
 
 The shift sessions match func, because sign-off's shift constraints hold the
 same clock tree. Hold inside a lane reads slightly better flat (-0.083 ns at
-fast) than in the lane's own sign-off run (-0.091 ns), where the lane's input
-ports are driven by the SDC's driving cell.
+fast) than in the lane's own sign-off run (-0.091 ns). The cause of the
+difference was not traced.
