@@ -12,22 +12,22 @@ Madura-AW sits between the rasterizer and the blanker driver of one 1,024-beamle
 | Latency, raster in to warped out | at most 848 cycles, equal on all four lanes | 847 cycles, spread 0 | bench, workload run |
 | Setup, lane, routed and extracted | clean | -0.017 ns at slow on 1 endpoint | lane route 3, lane sign-off |
 | Hold and removal, lane | clean | hold -0.091 ns at fast on 15 endpoints (scan hops and reset paths), removal pass | lane route 3, lane sign-off |
-| Setup, top, routed and extracted | clean | pass in sign-off (flow: +0.175 ns at slow, test ports held) | top route 3, top sign-off |
-| Hold, top | clean | pass in sign-off (flow: +0.116 ns slow, +0.067 ns fast) | top route 3, top sign-off |
-| Flat setup and hold across both levels | clean | setup -0.178 ns slow (48), hold -0.148 ns fast (168), all inside the lanes; every hop between levels held (least +0.313 ns) | flat timing, final routes |
-| Clock insertion, clk port to every flop and memory clock pin | at most 5.1 ns | 4.931 ns, late and derated (slow) | flat timing, final routes |
-| Spread of arrivals at port registers | at most 0.8 ns | 0.263 ns (slow), within 0.159 ns of their mean | flat timing, final routes |
-| Hold buffers | under 10% of cell area | lane 1.80% (flow's count, lane route 3); top 6.57% on top route 3 | lane route 3, `make hold-check` on top route 3 |
+| Setup, top, routed and extracted | clean | pass in sign-off (flow: +0.394 ns at slow, test ports held) | top route 4, top sign-off |
+| Hold, top | clean | pass in sign-off (flow: +0.031 ns slow, +0.035 ns fast) | top route 4, top sign-off |
+| Flat setup and hold across both levels | clean | setup -0.017 ns slow (4), hold -0.083 ns fast (48), all inside the lanes; every hop between levels held (least +0.283 ns) | flat timing, final routes |
+| Clock insertion, clk port to every flop and memory clock pin | at most 5.1 ns | 4.961 ns, late and derated (slow) | flat timing, final routes |
+| Spread of arrivals at port registers | at most 0.8 ns | 0.262 ns (slow), within 0.177 ns of their mean | flat timing, final routes |
+| Hold buffers | under 10% of cell area | lane 1.81%, top 6.62% (hold buffers and delay cells) | `make hold-check` on lane route 3 and top route 4 |
 | Static IR drop | 1.5% in the lane and 1.5% in the top | pass at both levels | lane sign-off, top sign-off |
-| Starting utilization | 52% at both levels | lane 53.9% at placement (60.1% routed), top 22.5% | lane route 3, top route 3 |
+| Starting utilization | 52% at both levels | lane 53.9% at placement (60.1% routed), top 22.5% | lane route 3, top route 4 |
 | Outline | rectangle of about 4:1 | 5,800.00 x 1,678.32 um, 3.46:1 | top route |
 | Channels between lanes | at most 40 um | 40 um | top route |
 | Size | about 81,000 cells and 19 memories | 135,182 cells without buffers, 19 memories | lane and top synthesis |
-| Router violations | 0 | 0 in the lane and the top | lane route 3, top route 3 |
+| Router violations | 0 | 0 in the lane and the top | lane route 3, top route 4 |
 | DRC and LVS | clean, no waiver | lane after the ECO: main deck no marker, LVS 10 of 10 (the extra rules found no marker on the first route); top route 2: main deck no marker, LVS 12 of 13, the lane's inside open | lane sign-off, top sign-off |
 | Mutants caught | at least 85% | lane 28 of 30, top 30 of 30 with the extra benches; the design's own bench alone catches 27 and 25 | mutant runs of both levels |
 
-The runs are listed in [runs/index.rst](runs/index.rst), and each figure names its run there. The bench and mutant figures come from sign-off's function checks on the top. The top's figures after routing rest on the routed lane's own LEF and Liberty: top route 2 on lane route 2's, top route 3 on the lane's after its ECO.
+The runs are listed in [runs/index.rst](runs/index.rst), and each figure names its run there. The bench figures come from sign-off's function checks on the top, and the mutant figures from the whole sign-off run of each level (the lane's) and from a mutant run of the top with this pass's benches. The top's figures after routing rest on the routed lane's own LEF and Liberty, those of top route 4 on lane route 3's.
 
 ## RTL freeze
 
@@ -35,14 +35,14 @@ The RTL is frozen at the commit that contains this update. A later change to it 
 
 ## Status
 
-The design is not signed off. Both levels are routed to GDS with no router or antenna violations, and the testbench passes all eight runs with 16.00 pixels a cycle and 847 cycles of latency on every lane. The lane's last whole sign-off run ended `SIGNOFF OPEN`, with 25 checks passing, among them equivalence, gate simulation, power, IR drop, DRC (main deck) and LVS. The top's last whole run, on its second route, passed 26 checks, DRC among them, and ended `SIGNOFF FAIL` only on a stale record row in the pending list. On the final top route every check but DRC and mutants was run: timing, electrical and clock checks pass. Flat timing meets the 5.1 ns insertion limit (4.931 ns) and holds every hop between the levels. `make xsim` (on the RTL with the reset change) and `make hold-check` pass on these layouts. `make scan-sim` passed in the previous pass and was not run again.
+The design is not signed off. Both levels are routed to GDS with no router or antenna violations, and the testbench passes all eight runs with 16.00 pixels a cycle and 847 cycles of latency on every lane. The lane's whole sign-off run on lane route 3 ended `SIGNOFF OPEN`, with 26 checks passing, among them equivalence, gate simulation, mutants, power, IR drop, DRC (main deck) and LVS. The top's whole run on top route 4 passed its timing, electrical, clock, gate-simulation, equivalence, power, IR-drop and mutant checks (30 of 30, 50 of 50 over both draws); its DRC, which takes about two hours at the two threads that the command gives each deck, was still running when this was written. Flat timing meets the 5.1 ns insertion limit (4.961 ns) and holds every hop between the levels. `make hold-check` (lane 1.81%, top 6.62%) and `make scan-sim` (2 lane chains and 11 top chains, 5,202 shifts, no mismatch) pass on these layouts; `make xsim` passed on this RTL in the previous pass and was not run again.
 
 Open (see `signoff/pending`):
 
-- The lane misses setup by 0.178 ns and hold by 0.148 ns, with slew over the limit on 5 bank pins and clock slew at 11 pins. Its second route passed setup in sign-off, but its tree stage hung bank row 0 on a gated clock, which the equivalence check caught. The post-route ECO moves it to the free clock, on a trunk net 698 um from the banks, and reroutes the whole lane, which causes these misses. The next pass fixes the tap choice in the tree stage and rebuilds the lane from there.
-- Mutants are caught at 83% against 85%. The five survivors change no port, which was checked with port traces in all eight runs and 38 more stall seeds.
+- The lane misses setup by 0.017 ns on one endpoint and hold by 0.091 ns at the fast corner on 15 endpoints, mostly scan hops, and 19 clock pins behind the row coefficient unit's clock gates reach 334 ps of slew at the typical corner against 150 ps. The lane's ECO stage makes the edits (one resize and 39 delay cells), but its incremental route stops with DRT-1010 on wires that meet the banks' pins off the track grid, so the stage is off and the routed lane goes to GDS as it is. See the lane route 3 record.
+- The lane's tree is built on placement estimates, while no vertical layer crosses a bank, so global routes read the clock and data nets round the bank column as long detours. The flow answers with a setup margin in the tree stage and a small hold margin at global route; a tree that avoids the crossings would remove the cause.
+- Mutants pass at both levels only with the extra benches (lane 28 of 30, top 30 of 30), which a release does not count. The design's own bench catches 27 of 30 in the lane and 25 of 30 in the top, so a release run would fail the top's mutant check.
 - The levels check and the lane's inside in the top's LVS wait for a passing whole run of the lane.
-- No whole sign-off run was made on the final top route, whose DRC takes about two hours.
 - The kit's extra DRC rules are left out of both levels' sign-off, as a release leaves them out above 10,000 cells. They found no marker on the lane's first routed GDS and did not finish on the top in two hours.
 - The top fills 22.5% of its area outside the lanes against the required 52%, because the strip's height is set by the coefficient memory.
 - The block comes to about 135,000 cells without buffers against the requirements' 81,000, at the only setting of `LANE_COLUMNS` (4) that gives 16 pixels a cycle. See the Sizes and cell counts section of the plan.
