@@ -130,3 +130,24 @@ against the flow's own 1.0 ns bound.
 .. image:: aw_lane_route.png
    :width: 500
    :alt: Lane route 3, with the bank column in the middle
+
+Clock slew
+----------
+
+The lane's sign-off run finds 19 clock pins over 150 ps at the typical
+corner, up to 334 ps. Each is a leaf net whose driver and sinks lie on
+opposite sides of a bank, so that its wire detours round the bank column:
+
+.. code-block:: text
+
+   Net clknet_3_2_0_u_row_coef.g_axis[0].u_axis.g_load[13].u_gate.gated_clk
+    Wire capacitance: 0.255
+    clkbuf_3_2_0_u_row_coef.g_axis[0].u_axis.g_load[13].u_gate.gated_clk/X output (sg13g2_buf_16) (515, 856)
+    u_row_coef.g_axis[0].u_axis.next_value_step[36]$_DFF_P_/CLK input (sg13g2_sdfrbpq_1) 0.003-0.003 (507, 683)
+
+The driver stands above bank 1_1 (whose top edge is at 840 um) and five of
+its six flops in the channel below it. The same holds for
+``clknet_3_3_0_clk_regs`` (``u_feedthrough.e_rin_valid``) and a leaf of
+``u_row_coef.g_axis[1]`` beside the bank's east end. Placement spreads the row
+coefficient unit over both sides of the bank column, and the tree builder
+clusters its flops by distance, not by the detour between them.
