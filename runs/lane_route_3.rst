@@ -119,9 +119,14 @@ crashed the router's net callback (signal 11 in
 resizer's own slew and hold repair read each changed net from global routes
 that did not exist yet (RSZ-0074). The ECO is therefore off by default
 (``LANE_ECO_APPLY=0``): the stage passes the routed lane through and writes
-what it would mend into its summary. Dropping the wires of the nets on the
-banks' pins as well is the next thing to try; in the first ECO pass that
-gave DRT-1010 on the ports instead.
+what it would mend into its summary. Two trials on the same database dropped more wires. With the nets on the
+banks' pins dropped as well, the route stopped with DRT-1010 on the lane's
+east ports (``e_rin_data[1]`` at x = 1,399.2 um). With the port nets dropped
+too (1,682 wires), and each such net joined again after incremental routing
+had started, the global router still rerouted only the 49 nets that the
+edits had changed, and the detailed router's first pass ended with 420,958
+violations, as in the first ECO pass; it was stopped. The dropped nets get no
+new global route that way, so the next try is to route them by name.
 
 The four fanout misses of the flow's own report are antenna diodes on
 repaired nets, which sign-off does not count, and the 22 slew misses are
