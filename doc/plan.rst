@@ -596,26 +596,28 @@ by the lane's timing view, because the latest registers lie about 0.19 ns
 after their mean and the derate adds 5%.
 
 The routed trees give these arrivals after the clk port at the slow corner
-(the *Top route 3* run record, midpoint arrivals, and *Flat timing*, late and
+(the *Top route 4* run record, midpoint arrivals, and *Flat timing*, late and
 derated):
 
 ===============================  =========================  =======================
 Pins                             Arrival, min / mean / max  Off their mean, at most
 ===============================  =========================  =======================
-Lane clk pins, at the top        1.682 / 1.726 / 1.766 ns
-Lane registers, by the views     3.745 / 4.211 / 4.674 ns
-Top flops                        4.334 / 4.536 / 4.696 ns   0.202 ns
-Top port registers               4.357 / 4.461 / 4.619 ns   0.179 ns
-Top memories                     4.117 / 4.131 / 4.152 ns
-Latest register, flat timing     4.931 ns
+Lane clk pins, at the top        2.011 / 2.065 / 2.124 ns
+Lane registers, by the views     3.518 / 4.108 / 4.702 ns
+Top flops                        4.316 / 4.539 / 4.659 ns   0.223 ns
+Top port registers               4.368 / 4.453 / 4.630 ns   0.177 ns
+Top memories                     4.103 / 4.156 / 4.219 ns
+Latest register, flat timing     4.961 ns
 ===============================  =========================  =======================
 
 Every flop and memory clock pin is within the limit of 5.1 ns. The lane
 registers spread wider than the top's, because the lane tree is not padded
 and its own spread adds to the trunk's.
 
-The memory clock pins are taken early to gain read margin. In the lane the
-bank clock pins hang on a branch of their own off the root. Registers on port
+The memory clock pins are taken early to gain read margin. In the lane each
+row of banks hangs on a branch of its own, tapped from the free-running tree
+beside a buffer whose arrival suits it and aimed at 0.7 ns before the flops'
+mean; the branch never starts behind a clock gate. Registers on port
 paths are held within 0.3 ns of their clock's mean arrival at both corners,
 which sign-off requires and which also meets the specification's spread of
 0.8 ns.
