@@ -38,10 +38,10 @@ Clocks
 ``clk`` runs at 120 MHz (8.33 ns) and ``apb_clk`` at 50 MHz (20 ns),
 asynchronous to each other. In scan shift both run at 25 MHz (40 ns).
 
-The block's port registers are clocked 4.357 to 4.619 ns after the ``clk``
-pin at the slow corner (mean 4.461 ns) and 1.873 to 1.972 ns at the fast
+The block's port registers are clocked 4.368 to 4.630 ns after the ``clk``
+pin at the slow corner (mean 4.453 ns) and 1.878 to 1.974 ns at the fast
 corner. Every register and memory clock pin inside is clocked by 5.1 ns at
-the slow corner with late, derated arrivals, the latest at 4.931 ns. The
+the slow corner with late, derated arrivals, the latest at 4.961 ns. The
 rasterizer and the blanker driver must clock their port registers at about
 5 ns as well, because the block exchanges data with them system-synchronously
 and its port budgets assume it. These figures are from the routed block with
