@@ -377,6 +377,16 @@ finish in this pass.
      - 221,723 um2 (22.5%), 14,436 cells, 4.63% hold buffers
      - `Top route 4 <top_route_4.rst>`__
 
+   * - Top sign-off, whole run on top route 4
+     - aw_top
+     - whole sign-off, OPEN (lvs, levels), DRC main deck 0 markers
+     - pass
+     - 0 ns
+     - pass
+     - not run
+     - 0 markers
+     - as top route 4
+     - `Top sign-off <top_signoff.rst>`__
 The flat timing of both levels on the routed views is recorded in `Flat
 timing <flat_timing.rst>`__. ``runs/signoff.csv`` holds the figures of the
 levels' sign-off runs, written by ``signoff run --record``.

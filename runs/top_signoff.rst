@@ -167,3 +167,38 @@ reset ports' hold checks and bound their assertion by one shift period,
 after which slack, constrained, exceptions and sdc passed. LVS passes 12 of
 13 items, the lane's inside open as before. No whole run was made on this
 route.
+
+Whole run on top route 4
+------------------------
+
+A whole run with ``--record`` on `Top route 4 <top_route_4.rst>`__, with the
+pending list corrected before it started (the mutant row removed, levels and
+the lane's inside in LVS left open):
+
+===================================================  ==========================
+Check                                                Result
+===================================================  ==========================
+lock, size, design, structure, equiv, placement,     pass
+crossings, bench, antenna, grid, gatesim (16 of
+16), parasitics, electrical, slack, routing, power,
+corners, coverage, clocks, constrained, exceptions,
+sdc, macros, ir, rtl
+mutants                                              pass, 30 of 30 and control
+                                                     20 of 20 with the extra
+                                                     bench; 83.3% by the
+                                                     design's own bench alone
+lvs                                                  12 of 13, inside/aw_lane
+                                                     open
+drc, main deck                                       pass, no marker
+===================================================  ==========================
+
+The coverage check gives 99.1% of lines and 98.7% of branches from the
+design's own bench alone. Twenty mutants of the draw were set aside by the
+command's rule and redrawn, each changing only a memory's idle pins, unused
+reads or scan mode.
+
+The run ended ``SIGNOFF OPEN`` with 28 checks passing.
+
+.. code-block:: text
+
+   SIGNOFF OPEN aw_top (not signed off): 28 passed; open: lvs, levels; not applicable: frozen, rebuilt, faults, record

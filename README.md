@@ -24,7 +24,7 @@ Madura-AW sits between the rasterizer and the blanker driver of one 1,024-beamle
 | Channels between lanes | at most 40 um | 40 um | top route |
 | Size | about 81,000 cells and 19 memories | 135,182 cells without buffers, 19 memories | lane and top synthesis |
 | Router violations | 0 | 0 in the lane and the top | lane route 3, top route 4 |
-| DRC and LVS | clean, no waiver | lane after the ECO: main deck no marker, LVS 10 of 10 (the extra rules found no marker on the first route); top route 2: main deck no marker, LVS 12 of 13, the lane's inside open | lane sign-off, top sign-off |
+| DRC and LVS | clean, no waiver | lane route 3: main deck no marker, LVS 10 of 10; top route 4: main deck no marker, LVS 12 of 13, the lane's inside open (the kit's extra rules left out at both levels) | lane sign-off, top sign-off |
 | Mutants caught | at least 85% | lane 28 of 30, top 30 of 30 with the extra benches; the design's own bench alone catches 27 and 25 | mutant runs of both levels |
 
 The runs are listed in [runs/index.rst](runs/index.rst), and each figure names its run there. The bench figures come from sign-off's function checks on the top, and the mutant figures from the whole sign-off run of each level (the lane's) and from a mutant run of the top with this pass's benches. The top's figures after routing rest on the routed lane's own LEF and Liberty, those of top route 4 on lane route 3's.
@@ -35,7 +35,7 @@ The RTL is frozen at the commit that contains this update. A later change to it 
 
 ## Status
 
-The design is not signed off. Both levels are routed to GDS with no router or antenna violations, and the testbench passes all eight runs with 16.00 pixels a cycle and 847 cycles of latency on every lane. The lane's whole sign-off run on lane route 3 ended `SIGNOFF OPEN`, with 26 checks passing, among them equivalence, gate simulation, mutants, power, IR drop, DRC (main deck) and LVS. The top's whole run on top route 4 passed its timing, electrical, clock, gate-simulation, equivalence, power, IR-drop and mutant checks (30 of 30, 50 of 50 over both draws); its DRC, which takes about two hours at the two threads that the command gives each deck, was still running when this was written. Flat timing meets the 5.1 ns insertion limit (4.961 ns) and holds every hop between the levels. `make hold-check` (lane 1.81%, top 6.62%) and `make scan-sim` (2 lane chains and 11 top chains, 5,202 shifts, no mismatch) pass on these layouts; `make xsim` passed on this RTL in the previous pass and was not run again.
+The design is not signed off. Both levels are routed to GDS with no router or antenna violations, and the testbench passes all eight runs with 16.00 pixels a cycle and 847 cycles of latency on every lane. The lane's whole sign-off run on lane route 3 ended `SIGNOFF OPEN`, with 26 checks passing, among them equivalence, gate simulation, mutants, power, IR drop, DRC (main deck) and LVS. The top's whole run on top route 4 passed its timing, electrical, clock, gate-simulation, equivalence, power, IR-drop and mutant checks (30 of 30, 50 of 50 over both draws); its DRC (main deck) found no marker, and the run ended `SIGNOFF OPEN` with 28 checks passing, levels and the lane's inside in LVS open. Flat timing meets the 5.1 ns insertion limit (4.961 ns) and holds every hop between the levels. `make hold-check` (lane 1.81%, top 6.62%) and `make scan-sim` (2 lane chains and 11 top chains, 5,202 shifts, no mismatch) pass on these layouts; `make xsim` passed on this RTL in the previous pass and was not run again.
 
 Open (see `signoff/pending`):
 
