@@ -82,3 +82,14 @@ max = 848
 [[goal]]
 figure = "bench_latency_spread_cycles"
 max = 0
+
+# outline, fixed at RTL freeze: lanes at 52% starting utilization, a rectangle of about 4:1
+[[goal]]
+figure = "die_area_um2"
+max = 10000000
+
+[[goal]]
+figure = "die_aspect_ratio"
+value = "die_width_um / die_height_um"
+min = 3.8
+max = 4.2
