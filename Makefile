@@ -196,6 +196,7 @@ ci-top-synth:
 include flow/aw_top/aw_top.mk
 include flow/flat.mk
 include flow/checks.mk
+include flow/handoff.mk
 
 # Release sign-off
 #
