@@ -1,20 +1,25 @@
 Madura-AW integration notes
 ===========================
 
-The warper ``aw_top`` is one hard block of 5,800.00 x 1,678.32 um that sits
-between the rasterizer and the blanker driver of one 1,024-beamlet column. It
-contains four placements of the hardened lane ``aw_lane`` and 19 memories, and
-runs at 120 MHz in IHP SG13G2. You place it as a macro and connect its clocks,
-resets, stream ports, mark port, APB port, scan ports and supplies. The
-signals and registers are specified in the *Madura-AW interface*, and the
-floorplan, clocking and budgets in the *Madura-AW alignment warper: design
-plan*.
+The warper ``aw_top`` is one hard block that sits between the rasterizer and
+the blanker driver of one 1,024-beamlet column. It contains four placements of
+the hardened lane ``aw_lane`` and 19 memories, and runs at 120 MHz in IHP
+SG13G2. You place it as a macro and connect its clocks, resets, stream ports,
+mark port, APB port, scan ports and supplies. The signals and registers are
+specified in the *Madura-AW interface*, and the floorplan, clocking and
+budgets in the *Madura-AW alignment warper: design plan*.
+
+The figures in these notes come from the last routed pair of layouts, top
+route 4 on lane route 3, and each names the run record that holds it. On
+those layouts the block is 5,800.00 x 1,678.32 um.
 
 Outline and pins
 ----------------
 
-The block uses all layers from Metal1 to TopMetal2, so chip routing must go
-around it. Its signal pins are on three edges. The south edge has none.
+The block's abstract blocks every layer from Metal1 to TopMetal2 over its
+outline, so chip routing must go around it. Its signal pins are on three
+edges. The south edge has none. The positions below are those of the top's
+abstract, written from top route 4.
 
 ==============  =====  =========  ================================================
 Interface       Edge   Layer      Position
@@ -38,28 +43,54 @@ Clocks
 ``clk`` runs at 120 MHz (8.33 ns) and ``apb_clk`` at 50 MHz (20 ns),
 asynchronous to each other. In scan shift both run at 25 MHz (40 ns).
 
-The block's port registers are clocked 4.368 to 4.630 ns after the ``clk``
-pin at the slow corner (mean 4.453 ns) and 1.878 to 1.974 ns at the fast
-corner. Every register and memory clock pin inside is clocked by 5.1 ns at
-the slow corner with late, derated arrivals, the latest at 4.961 ns. The
-rasterizer and the blanker driver must clock their port registers at about
-5 ns as well, because the block exchanges data with them system-synchronously
-and its port budgets assume it. These figures are from the routed block with
-extracted parasitics (the *Flat timing* run record, final routes).
+The block's tree starts at the ``clk`` pin and clocks its port registers
+late, at about the time that the rasterizer and the blanker driver clock
+theirs, because the block exchanges data with them system-synchronously and
+its port budgets assume it. You must therefore clock the registers on the
+other side of the stream and mark ports at about 5 ns after the ``clk`` pin at
+the slow corner. The arrivals after the ``clk`` pin at the slow corner are:
+
+=====================================  ==========================  ======================
+Pins                                   Arrival                     Run record
+=====================================  ==========================  ======================
+Top port registers, midpoint           4.368 to 4.630 ns,          Top route 4
+                                       mean 4.453 ns
+Port registers, spread and             0.262 ns apart, within      Flat timing, final
+offset from their mean                 0.177 ns of the mean        routes
+Latest flop or memory clock pin,       4.961 ns                    Flat timing, final
+late and derated                                                   routes
+=====================================  ==========================  ======================
+
+At the fast corner the port registers are 0.096 ns apart, within 0.065 ns of
+their mean, and the latest clock pin is reached at 2.276 ns (*Flat timing*,
+final routes). The specification allows 5.1 ns of insertion and 0.8 ns of
+spread.
 
 Resets
 ------
 
 ``rst_n`` resets the core and all four lanes, and ``apb_rst_n`` the APB half
 of the bridge. Both are active low, asserted asynchronously and released
-through synchronizers inside the block, so they need not be synchronous to
-either clock. Either can be applied alone while the other domain runs. While
-the core is in reset, ``rin_ready``, ``mark_ready`` and ``wout_valid`` are 0
-and APB accesses to the core complete with ``apb_pslverr``. The *Madura-AW
-interface* (section Resets) gives the outcome of each access around each
-reset.
+through two-stage synchronizers inside the block, so they need not be
+synchronous to either clock. Each can be applied alone while the other domain
+runs:
 
-During scan shift ``test_mode`` drives the reset nets from their ports past the
+- ``rst_n`` alone resets the core and the lanes at once. ``rin_ready``,
+  ``mark_ready`` and ``wout_valid`` are 0 from the next edge until the reset
+  ends, beats in flight are lost, and memory contents stay. An APB access to
+  a core register or memory window during the reset completes with
+  ``apb_pslverr`` and has no effect. The first field after the reset is
+  field 0.
+- ``apb_rst_n`` alone returns the APB half of the bridge to idle and refuses
+  accesses during the reset. The stream, the fit and the registers carry on.
+  After the reset an access that starts on the first or second ``apb_clk``
+  edge is refused, one on the fourth edge or later is served, and no access
+  from before the reset completes after it.
+
+The *Madura-AW interface* (section Resets) gives the outcome of each access
+around each reset, cycle by cycle.
+
+During scan shift ``test_mode`` drives every reset net from its port past the
 synchronizers, and the tester must hold both resets high.
 
 Port timing
@@ -83,74 +114,165 @@ All ports    in scan shift                                         40 ns     10 
 ===========  ====================================================  ========  =========  ==========
 
 Warped out has no ready. The blanker driver must take each beat in the cycle
-in which ``wout_valid`` is 1. The resets have no budget, because they assert
-asynchronously and are released through synchronizers.
+in which ``wout_valid`` is 1. Chain 10 (``scan_in[10]``, ``scan_out[10]``)
+is timed on ``apb_clk`` and the other test ports on ``clk``.
+
+The resets take the common input delay of 3.3 ns, but their paths are bounded
+by a maximum delay in place of the period and have no hold check, because
+they assert asynchronously and are released through synchronizers. The bound
+is 16.66 ns for ``rst_n`` and 40 ns for ``apb_rst_n`` in func, and 40 ns for
+both in shift.
 
 Scan
 ----
 
 The block has 11 scan chains. Chain 2j+k is chain k of lane j (j = 0 to 3,
 k = 0 or 1), chains 8 and 9 are the top's ``clk`` chains and chain 10 its
-``apb_clk`` chain. Shift with ``scan_en`` and ``test_mode`` at 1. The top's
-chains hold 621, 622 and 96 flops, and each lane's two chains 2,456 and 2,457.
-A shift simulation through all 11 chains passes with ``test_mode`` at 1.
+``apb_clk`` chain. To shift, set ``scan_en`` and ``test_mode`` to 1, hold
+both resets high and run both clocks at 40 ns.
+
+==========================  ====================  ==========================
+Chains                      Flops                 Run record
+==========================  ====================  ==========================
+Each lane, chains 0 and 1   2,456 and 2,457       Lane placement 3
+Top, chains 8, 9 and 10     621, 622 and 96       Top placement
+==========================  ====================  ==========================
+
+The lengths were logged when each level's chains were stitched in those runs
+and were not logged again on the final routes. ``make scan-sim`` shifts
+through all 11 chains of the routed netlists.
 
 Power
 -----
 
-Feed VDD and VSS on the block's TopMetal2 straps, which are 8 um wide, one
-every 30 um, VDD and VSS alternating, and run east to west across the whole
-block. Feed them at points in a regular array, as the chip's grid would, and
-not over whole straps, because the block's IR-drop analysis feeds it that
-way. The 3% static drop allowed per rail is shared as 1.5% in the top and 1.5%
-in the lanes. Static IR drop has not been measured yet.
+The block has one supply pair, VDD and VSS. Its pins are 8 um straps on
+TopMetal2, one every 30 um, VDD and VSS alternating, which run east to west
+across the whole width and end at the west and east edges. Connect the chip's
+grid to every strap, at both edges or from pads or bumps above it, because
+TopMetal2 is blocked over the outline and no chip strap can cross it.
 
-Views
------
+=====  =========  ==========================================================
+Level  Layer      Grid
+=====  =========  ==========================================================
+Lane   Metal1     rails along the cell rows
+Lane   Metal5     horizontal straps over the banks, joining their supply pins
+Lane   TopMetal1  vertical straps, which carry the lane's supply pins
+Top    Metal1     rails along the cell rows
+Top    Metal4     pairs of vertical straps every 48 um outside the lanes
+Top    Metal5     straps over the memories, joining their supply pins
+Top    TopMetal2  the block's supply pins, joined to each lane's TopMetal1
+=====  =========  ==========================================================
 
-The Makefile builds the views under ``build/``, each stage only when its
-inputs have changed. The lane's views come from its routed database, and the
-top reads them in place of the lane's netlist. ``make signoff`` builds both
-levels and runs the sign-off command and the project's checks on them.
+The specification allows a static IR drop of 3% on each rail, shared as
+1.5% in the lanes and 1.5% in the top because their drops add. The lane drops
+0.10% in its whole sign-off run on lane route 3 (*Lane sign-off*). The top's
+IR-drop check passes in its whole run on top route 4 (*Top sign-off*), whose
+record keeps no figure. That check fed the top along the whole length of its
+TopMetal2 straps, because the top's sign-off configuration names no feed
+points. If your grid feeds the straps only at points, check the drop again
+with those points.
 
-===========  =====  =========================================  ==================  ===========================
-View         Level  File                                       Target              State
-===========  =====  =========================================  ==================  ===========================
-GDS          lane   build/aw_lane/aw_lane.gds                  make lane-gds       built
-LEF          lane   build/aw_lane/aw_lane.lef                  make lane-views     built
-Liberty      lane   build/aw_lane/aw_lane_{slow,typ,fast}.lib  make lane-views     built
-Netlist      lane   build/aw_lane/6_final.v                    make lane-final     built
-SPEF         lane   build/aw_lane/6_final_{slow,fast}.spef     make lane-final     built, fast a copy of slow
-SDC          lane   flow/sdc/aw_lane_{func,shift}.sdc, and     in the repository,  current
-                    build/aw_lane/aw_lane_{slow,typ,fast}.sdc  make lane-views
-SDC          top    flow/sdc/aw_top_{func,shift}.sdc           in the repository   current
-GDS          top    build/aw_top/6_final.gds                   make top-gds        built
-Netlist      top    build/aw_top/6_final.v                     make top-final      built
-SPEF         top    build/aw_top/6_final_{slow,fast}.spef      make top-final      built, fast a copy of slow
-Flat timing  both   build/flat/final/flat_timing.rpt           make flat-timing    not yet run on routed views
-===========  =====  =========================================  ==================  ===========================
+Keep-outs and layers
+--------------------
 
-Each level's flow extracts one nominal set of parasitics and writes it for
-both corners, so each fast SPEF is a copy of the slow one and fast-corner
-figures after routing are estimates. With ``TOP_LANE_VIEWS=placed`` the top
-reads an abstract and timing views of the placed lane instead, and figures
-that rest on them are estimates.
+Treat the whole outline as blocked on every layer from Metal1 to TopMetal2.
+Inside, the lanes route signals on Metal1 to Metal5 and carry their grid on
+Metal5 and TopMetal1. The top routes signals on Metal1 to Metal5, and on
+TopMetal1 outside the lanes, and carries its supply straps on TopMetal2.
+Pins on the west and east edges are on Metal3, so reach them on Metal3 or
+through vias outside the outline.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views under ``build/handoff/`` from the
+databases that sign-off judges: the lane after its ECO stage
+(``build/aw_lane/7_eco.odb``, its extracted parasitics, GDS, abstract and
+timing views) and the top's final database (``build/aw_top/6_final.odb``,
+its parasitics and GDS). It stops if an input is missing, or if the lane's
+GDS, abstract or timing views, or the top's GDS, are older than the
+database that they were written from, or if the top's database is older
+than the lane's views that it was built on. Each view is written again only when
+the content of its inputs has changed. Set ``HANDOFF_LANE``, ``HANDOFF_TOP``
+and ``HANDOFF_OUT`` to build from other folders that hold the same files.
+
+===========  =====  =============================================  ==========================
+View         Level  File under build/handoff/                      Target
+===========  =====  =============================================  ==========================
+GDS          lane   aw_lane/aw_lane.gds                            make handoff
+GDS          top    aw_top/aw_top.gds, the lanes as an empty cell  make handoff
+GDS          both   aw_top/aw_top_merged.gds                       make handoff
+LEF          lane   aw_lane/aw_lane.lef                            make handoff
+LEF          top    aw_top/aw_top.lef                              make handoff
+Liberty      lane   aw_lane/aw_lane_{slow,typ,fast}.lib            make handoff
+Liberty      top    aw_top/aw_top_{slow,typ,fast}.lib              make handoff
+Netlist      lane   aw_lane/aw_lane.v                              make handoff
+Netlist      top    aw_top/aw_top.v, the lanes as instances        make handoff
+SPEF         lane   aw_lane/aw_lane_{slow,typ,fast}.spef           make handoff
+SPEF         top    aw_top/aw_top_{slow,typ,fast}.spef             make handoff
+SDC          lane   aw_lane/aw_lane_{func,shift}.sdc               make handoff
+SDC          top    aw_top/aw_top_{func,shift}.sdc                 make handoff
+Bus plan     both   doc/bus_plan.csv, in the repository            make bus-plan
+Flat timing  both   build/flat/final/flat_timing.rpt               make flat-timing
+===========  =====  =============================================  ==========================
+
+The merged GDS holds the whole layout under one top cell, ``aw_top``, with the
+lane's own GDS in the cell ``aw_lane``. It is checked as it is written: it
+must have exactly one top cell, and at each lane's place, taken from the top's
+database, it must hold the lane GDS's GatPoly shapes, the same in number and
+extent. ``make handoff-selftest`` runs the merge and this check on small
+layouts and shows that the check fails on two top cells, on a shifted lane and
+on empty lanes. The top's stream holds every kit cell twice, because it adds
+the lane's GDS to the kit's. The top and merged GDS keep one copy, which
+changes no geometry.
+
+``make bus-plan`` traces the raster-in and warped-out buses through the
+routed top and lane. It writes a row for each stretch between registers, pins
+and lane ports, with the station at its end by instance name, the
+feedthrough ports and their layer, the repeaters and other cells, the routed
+wire by layer, the register stages, and each hop's setup and hold slack from
+the last flat timing run, which must be newer than both databases. It fails
+unless the beats of every lane pass the same number of register stages.
+
+The lane's LEF and Liberty are the files that the top was built and signed
+off with. Its abstract has the pins, obstructions on Metal1 to TopMetal1 and
+the supply pins on TopMetal1. Each Liberty view was written in a session with
+that corner's libraries alone, from constraints without the clock port's
+driving cell and without the derates, and carries the routed tree's latency
+in its arcs. The top's views are written the same way, with the lane's view
+of the same corner loaded. The slow SPEF has its capacitance scaled by 1.12
+and the fast one by 0.88 as sign-off scales them, and the typical one is the
+nominal extraction. The netlists are written from the databases, with their
+scan chains and without fill cells.
+
+The SDC files are those of the flow. The func files read
+``HOLD_TEST_PORTS``, and with it set to 1, as sign-off sets it, they hold
+``scan_en`` and ``test_mode`` at 0. All four place each port budget against
+the register nearest the mean clock arrival with ``at_mean_arrival``, from the
+``sdc.tcl`` that the sign-off command installs, so you need that file to read
+them as they are.
+Every stage leaves a ``.hash`` stamp beside its view, which records its
+inputs.
 
 Not closed yet
 --------------
 
-The block is not signed off, and its RTL is frozen. The open misses are
-listed in ``signoff/pending``, and these affect integration:
+The block is not signed off. The open items are listed in the project's
+pending list, and these affect integration:
 
-- The lane misses setup by 1.073 ns at the slow corner after extraction
-  (1.859 ns in sign-off), in its sequencer.
-- The rst_n paths miss by 0.960 ns with the test ports held, because their
-  maximum-delay exception counts the clock on the launch side only. The
-  constraint is to be corrected.
-- DRC and LVS have not finished at either level, and static IR drop is not
-  measured.
-- Flat timing across the top and its four lanes has run only on placement
-  estimates, so the hops between lanes are not yet checked on the routed
-  views.
-- The top fills 22.1% of its area outside the lanes against the required
-  52%, for the reasons given in the plan's Floorplan section.
+- The lane misses setup by 0.017 ns at the slow corner on one endpoint and
+  hold by 0.091 ns at the fast corner on 15 endpoints, mostly scan hops, and
+  19 clock pins behind the row-coefficient unit's clock gates reach 334 ps of
+  slew at the typical corner against 150 ps (*Lane sign-off*, whole run on
+  lane route 3).
+- Flat timing across the top and its four lanes misses setup by 0.017 ns at
+  slow on 4 endpoints and hold by 0.083 ns at fast on 48 endpoints, all
+  inside the lanes. Every hop between the levels holds, the least by
+  0.283 ns from lane 3 into the top at fast (*Flat timing*, final routes).
+- The top's LVS passes 12 of 13 items. The inside of ``aw_lane`` and the
+  levels check stay open until a whole sign-off run of the lane passes
+  (*Top sign-off*).
+- The kit's extra DRC rules were left out of both levels' sign-off. The main
+  deck found no marker on either level (*Lane sign-off*, *Top sign-off*).
+- The top's IR drop was checked with its straps fed along their whole
+  length, as the Power section says.

@@ -30,7 +30,8 @@ handoff_spef_unit = grep -qx '\*C_UNIT $(2) PF' $(1) || (echo "handoff: FAIL, $(
 handoff: handoff-lane handoff-top handoff-gds
 	@echo "handoff: views written under $(HANDOFF_OUT)"
 
-# Stop on a missing input, or on a lane view or layout older than the database it was written from.
+# Stop on a missing input, on a view or layout older than the database it was written from, or on a
+# top older than the lane views that it was built on.
 handoff-inputs:
 	@for file in $(HANDOFF_LANE)/7_eco.odb $(HANDOFF_LANE)/7_eco.spef $(HANDOFF_LANE)/7_eco_slow.spef \
 	  $(HANDOFF_LANE)/7_eco_fast.spef $(HANDOFF_LANE)/aw_lane.gds $(HANDOFF_LANE)/aw_lane.lef \
@@ -45,6 +46,10 @@ handoff-inputs:
 	done
 	@test $(HANDOFF_TOP)/6_final.gds -nt $(HANDOFF_TOP)/6_final.odb || \
 	  { echo "handoff: FAIL, $(HANDOFF_TOP)/6_final.gds is older than 6_final.odb (make top-gds)"; exit 1; }
+	@for view in aw_lane.lef aw_lane_slow.lib aw_lane_typ.lib aw_lane_fast.lib; do \
+	  test $(HANDOFF_TOP)/6_final.odb -nt $(HANDOFF_LANE)/$$view || \
+	    { echo "handoff: FAIL, $(HANDOFF_TOP)/6_final.odb is older than the lane's $$view (make top)"; exit 1; }; \
+	done
 	@echo "handoff: inputs from $(HANDOFF_LANE) and $(HANDOFF_TOP)"
 	mkdir -p $(HANDOFF_LOGS)
 
