@@ -296,8 +296,8 @@ def main():
     say("lane pin layers: " + ", ".join(f"{prefix}* {layer}" for prefix, layer in layers.items()))
 
     # find the lane's stations from its east pins
-    rin_out = lane_station_out(lane, "raster in", "", "e_rin")
-    wout_out = lane_station_out(lane, "warped out", "", "e_wout")
+    rin_out = lane_station_out(lane, "raster in", "lane stations", "e_rin")
+    wout_out = lane_station_out(lane, "warped out", "lane stations", "e_wout")
     say(f"lane ingress station: {folded(rin_out.stations)}")
     say(f"lane egress station: {folded(wout_out.stations)}")
     lane_segments = {
