@@ -403,41 +403,40 @@ buses run the length of the die through the lanes. The lanes set the die at
 52% starting utilization, and the top takes the strip that is left above
 them.
 
-Lane outline. The lane's width is fixed at 1,400 um by the die plan, because a
-40 um margin at each end, four lanes and three 40 um channels make the
-5,800 um die. The core is 1,390.08 um wide, inside a margin of 10 sites
-(4.80 um) at each side and one row at the top and bottom. The height follows
-from the area at 52%. The floorplan script takes the area of the cells after
-the scan swap, adds the four banks, divides by 0.52 and by the core width, and
-rounds up to whole rows of 3.78 um.
+Lane outline. The lane is 1,544 um wide. The width is set by the top's
+power grid and by the die's shape: the step from one lane to the next (the
+lane and a 40 um channel, 1,584 um) must be a whole number of the top's 48 um
+Metal4 strap pitch, or the straps leave the track grid, and the die should be
+about four times as wide as it is tall. Of the widths that keep the step on
+the strap pitch, 1,496 um gives a die of about 3.89:1 and 1,544 um one of
+4.10:1. The core is 1,534.08 um wide, inside a margin of 10 sites (4.80 um)
+at each side and one row at the top and bottom. The height follows from the
+area at 52%. The floorplan script takes the area of the cells after the scan
+swap, adds the four banks, divides by 0.52 and by the core width, and rounds
+up to whole rows of 3.78 um.
 
 =============================  ==============================================
-Lane                           Measured (lane placement 3 and lane route)
+Lane                           Floorplan (lane placement 4)
 =============================  ==============================================
-Die                            1,400.00 x 1,357.02 um
-Core                           357 rows, 1,875,857 um2
+Die                            1,544.00 x 1,232.28 um (1,902,640 um2)
+Core                           324 rows
 Utilization at the start       51.9%
-Utilization after placement    53.6%
-Utilization after routing      60.3% (45,782 cells, 745,550 um2 with the
-                               banks)
 =============================  ==============================================
 
-The lane is 207 um taller than the first outline of 1,150 um. Its cells came
-to 476,819 um2 at synthesis, more than the estimate of 450,000 um2 that already
-counted scan flops, and they grow further when the flops are swapped for their
-scan twins. Routing adds 1,807 hold buffers (29,508 um2).
+The specification's limit for the lane's die is 1,920,000 um2.
 
-Top outline. The die is 5,800.00 x 1,678.32 um (3.46:1), 9,734,256 um2. Its
-width is 2 x 40 + 4 x 1,400 + 3 x 40 = 5,800 um. Its height is the lane
-(1,357.02 um),
-the coefficient memory (191.34 um) and a band of 32 rows (121 um) under that
-memory, rounded up to whole rows, plus one row of margin at the top and the
-bottom. That makes 442 rows, and a strip 321.30 um tall above the lanes. The
-band holds the memory's bottom-edge pins and the buses that pass beneath it.
-With the first plan's band of about 61 um (16 rows), global routing overflowed
-and nets detoured through the channels and the south margin (run record *Top
-band trial*). The die is less than 4:1 because both the lane and the band are
-taller than planned.
+Top outline. The die is 6,376.00 x 1,553.58 um (4.10:1), 9,905,626 um2,
+inside the specification's limits of 10,000,000 um2 and 3.8:1 to 4.2:1. Its
+width is 2 x 40 + 4 x 1,544 + 3 x 40 = 6,376 um. Its height is the lane
+(1,232.28 um), the coefficient memory (191.34 um) and a band of 32 rows
+(121 um) under that memory, rounded up to whole rows, plus one row of margin
+at the top and the bottom, which makes a strip 321.30 um tall above the lanes.
+The band holds the memory's bottom-edge pins and the buses that pass beneath
+it. With the first plan's band of about 61 um (16 rows), global routing
+overflowed and nets detoured through the channels and the south margin (run
+record *Top band trial*). The first full pass had a 1,400 um lane, 1,357.02 um
+tall, and a die of 5,800 x 1,678.32 um (3.46:1), because that width came from
+the first die plan and the height from the measured area.
 
 Utilization of the top. The area outside the lanes is the die less the four
 lanes, 9,734,256 - 7,599,312 = 2,134,944 um2. The top's synthesized cells
@@ -457,34 +456,52 @@ cannot reach 52%. It falls below the plan's 30% for three reasons:
 The figure is reported as measured and is not padded. It stays among the open
 items of sign-off.
 
-Lane. The four banks stand in one column, centred at x = 348.48 to
-1,051.31 um, as two facing pairs. In each pair the word-0 bank is mirrored
-(MX, pins up) below and the word-1 bank unmirrored (R0, pins down) above, with
-a band of 142.75 um between them for the write-data and read-data registers,
-the window and the pixel selectors. The even-row pair forms one band and the
-odd-row pair the other, so each band makes one row of the window and the
-vertical interpolation joins the two. Both ends of each band are open to
-logic: write data and addresses enter from the west, and read data leaves to
-the east. A 2 x 2 block of banks would leave only 24 um of the lane's width for
-the bands' wiring, about 100 tracks against at least 160 wires, so it is not
-used.
+Lane. The two banks of row 0 stand along the south edge, mirrored (MX) so
+that their pins face up, and the two banks of row 1 along the north edge,
+unmirrored (R0) with their pins facing down. Word 0 is to the west and word 1
+to the east, each flush with the side of the core. All the logic lies in one
+region between the two pairs, 1,534 um wide and about 930 um tall, and every
+bank's pin edge faces it.
 
-==============  ===========  ==================
-Bank            Orientation  y (um)
-==============  ===========  ==================
-``u_bank_0_0``  MX           3.78 to 140.75
-``u_bank_0_1``  R0           283.50 to 420.47
-``u_bank_1_0``  MX           423.36 to 560.33
-``u_bank_1_1``  R0           703.08 to 840.05
-==============  ===========  ==================
+==============  ===========  ====================  ====================
+Bank            Orientation  x (um)                y (um)
+==============  ===========  ====================  ====================
+``u_bank_0_0``  MX           4.80 to 707.63        3.78 to 140.75
+``u_bank_0_1``  MX           835.68 to 1,538.51    3.78 to 140.75
+``u_bank_1_0``  R0           4.80 to 707.63        1,088.64 to 1,225.61
+``u_bank_1_1``  R0           835.68 to 1,538.51    1,088.64 to 1,225.61
+==============  ===========  ====================  ====================
 
-Cells are kept 10 sites from the banks' sides and two rows from their pin
-edges. The feedthrough corridor runs across the lane just above the bank
-column. The west and east pins of the two buses stand from y = 854.28 to
-963.48 um, one every 1.68 um (four tracks), and each east pin is level with
-its west twin. The north pins are on Metal4, one every 3.84 um, with clk at
-the centre, the reset, lane number and scan pins to its west and the
-coefficient bus to its east.
+The arrangement follows from the layers. Metal4 is blocked over a bank,
+Metal5 runs horizontally and TopMetal1 carries the grid, so no vertical
+signal layer crosses a bank. Any net whose ends lie on two sides of a bank
+must go round it, and placement does not see the detour. The first full pass
+stood the banks in one column in the middle of the lane, as two facing pairs
+with a band of logic between each pair. That split the logic into a west
+flank, an east flank, the bands and the area above. On global routes the clk
+net grew from 0.119 pF on placement wires to 0.300 pF, the worst path's skew
+from 0.23 ns to 0.72 ns, and 19 clock leaves crossing the column reached
+334 ps of slew (run record *Lane route 3*). Two other arrangements were
+worked through and rejected:
+
+- The same column against the west edge closes each band at its west end. A
+  net from a band to the logic above, or from one band to the other, then runs
+  round the east end, about 1,240 um for a vertical-interpolation net whose
+  ends are 420 um apart. The bands could hold wires only.
+- A 2 x 2 block of banks leaves only about 24 um of a 1,400 um lane for the
+  bands' wiring.
+
+With the pairs on the north and south edges, only the north edge is short of
+room. The two north banks leave a gap of 128.74 um between them, and the
+lane's 79 north pins stand in it on every second Metal4 track (0.96 um), from
+x = 734.40 to 809.28 um, with the reset, lane number and scan pins to the west
+of clk and the coefficient bus to its east. Their registers are placed just
+below the gap.
+
+Cells are kept 10 sites from the banks' sides and two rows from their edges.
+The feedthrough corridor runs across the middle of the logic region. The west
+and east pins of the two buses stand from y = 561.54 to 670.74 um, one every
+1.68 um (four tracks), and each east pin is level with its west twin.
 
 Placement is not guided by regions. Left to itself it puts the row-coefficient
 unit above the bank column, under the coefficient pins, the stations at the

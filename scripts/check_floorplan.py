@@ -14,11 +14,11 @@ BANK = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
 TARGETS = {
     "lane": {
-        "width_um": 1400.0,
+        "width_um": 1544.0,
         "utilization_pct": 52.0,
         "utilization_band_pct": 5.0,
         "macros": {BANK: 4},
-        "band_um": (120.0, 160.0),
+        "bank_edges": True,
         "keep_out_side_um": 4.8,
         "keep_out_end_um": 7.56,
         "edges": [("w_", "west"), ("e_", "east"), ("", "north")],
@@ -27,7 +27,7 @@ TARGETS = {
         "chains": {0: "clk", 1: "clk"},
     },
     "top": {
-        "width_um": 5800.0,
+        "width_um": 6376.0,
         "utilization_pct": 30.0,
         "utilization_band_pct": 5.0,
         "macros": {
@@ -147,6 +147,7 @@ def check_pins(block, targets, die):
 
 # macros, their orientation and keep-outs
 def check_macros(block, targets, core):
+    core = block.getCoreArea()
     macros = [inst for inst in block.getInsts() if inst.getMaster().isBlock()]
     counts = {}
     for inst in macros:
@@ -155,18 +156,33 @@ def check_macros(block, targets, core):
     loose = [inst.getName() for inst in macros if inst.getPlacementStatus() not in ("FIRM", "LOCKED", "COVER")]
     report("macros/fixed", not loose, "every macro fixed" if not loose else f"not fixed: {loose[:4]}")
 
-    if "band_um" in targets:
+    if targets.get("bank_edges"):
         banks = sorted((inst for inst in macros if inst.getMaster().getName() == BANK),
-                       key=lambda inst: inst.getBBox().yMin())
-        orients = [inst.getOrient() for inst in banks]
-        column = len({inst.getBBox().xMin() for inst in banks}) == 1
-        report("macros/orientation", orients == ["MX", "R0", "MX", "R0"] and column,
-               f"banks from the south {orients}, {'one column' if column else 'not one column'}, plan MX R0 MX R0")
-        bands = [microns(upper.getBBox().yMin() - lower.getBBox().yMax(), block)
-                 for lower, upper in zip(banks[0::2], banks[1::2])]
-        least, most = targets["band_um"]
-        report("macros/bands", len(bands) == 2 and all(least <= band <= most for band in bands),
-               f"bands between facing banks {[round(band, 2) for band in bands]} um, plan {least:.0f} to {most:.0f}")
+                       key=lambda inst: (inst.getBBox().yMin(), inst.getBBox().xMin()))
+        row = block.getRows()[0].getSite().getHeight() if block.getRows() else 0
+        placed = [(inst.getOrient(),
+                   "south" if inst.getBBox().yMin() - core.yMin() < row else
+                   "north" if core.yMax() - inst.getBBox().yMax() < row else "inside",
+                   "west" if inst.getBBox().xMin() == core.xMin() else
+                   "east" if core.xMax() - inst.getBBox().xMax() < block.getDbUnitsPerMicron() else "inside")
+                  for inst in banks]
+        plan = [("MX", "south", "west"), ("MX", "south", "east"), ("R0", "north", "west"), ("R0", "north", "east")]
+        report("macros/orientation", placed == plan,
+               f"banks {placed}, plan MX on the south edge and R0 on the north edge, pins facing the logic")
+
+        # the north pins stand in the gap between the north banks
+        north = [inst.getBBox() for inst in banks[2:]]
+        outside = []
+        for bterm in block.getBTerms():
+            pins = bterm.getBPins()
+            if bterm.getSigType() in ("POWER", "GROUND") or not pins:
+                continue
+            box = pins[0].getBoxes()[0]
+            if box.yMax() >= block.getDieArea().yMax() and len(north) == 2 and \
+                    not (north[0].xMax() < box.xMin() and box.xMax() < north[1].xMin()):
+                outside.append(bterm.getName())
+        report("pins/north_gap", len(north) == 2 and not outside,
+               "every north pin between the north banks" if not outside else f"{len(outside)} outside, first {outside[:3]}")
     else:
         memories = [inst for inst in macros if inst.getMaster().getName() != "aw_lane"]
         north = block.getCoreArea().yMax()

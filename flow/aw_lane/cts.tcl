@@ -35,7 +35,7 @@ clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_
 # sign-off run's fanout check found 16 sinks on two of them).
 split_wide_clock_nets
 
-# Hang the banks of each band on a branch of its own from the free-running tree, aimed at 0.7 ns
+# Hang each bank on a branch of its own from the free-running tree, aimed at 0.7 ns
 # before the flops' mean. Earlier still would take from the enable and address paths into the
 # banks what the read path gains. (Lane route 2: a search over every clock buffer hung row 0 on the
 # bilinear stage's gated clock, which the equivalence check caught; a later ECO that moved it to a
@@ -51,12 +51,12 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
   }
 }
 set flop_mean [expr {[tcl::mathop::+ {*}$flop_arrivals] / [llength $flop_arrivals]}]
-set bands {}
+set bank_groups {}
 foreach iterm $bank_clock_pins {
-  regexp {u_bank_([01])_[01]} [[$iterm getInst] getName] -> row
-  dict lappend bands $row $iterm
+  regexp {u_bank_([01]_[01])} [[$iterm getInst] getName] -> bank
+  dict lappend bank_groups $bank $iterm
 }
-foreach line [hang_bank_branches $bands [expr {$flop_mean - 0.7}]] {
+foreach line [hang_bank_branches $bank_groups [expr {$flop_mean - 0.7}]] {
   puts $line
 }
 detailed_placement

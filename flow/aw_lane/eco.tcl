@@ -67,11 +67,11 @@ puts "Before the ECO: $before"
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/7_eco_electrical_before.rpt
 
 # Pass the routed lane through unchanged when it needs nothing: every slack met at both corners on
-# the scaled extraction, no slew, capacitance or fanout miss, and both bank rows on the free clock.
+# the scaled extraction, no slew, capacitance or fanout miss, and every bank on the free clock.
 set needs {}
-foreach row {0 1} {
-  if {![on_free_clock [$block findInst bank_clock_buffer_$row]]} {
-    lappend needs "bank row $row on a gated clock"
+foreach bank {0_0 0_1 1_0 1_1} {
+  if {![on_free_clock [$block findInst bank_clock_buffer_$bank]]} {
+    lappend needs "bank $bank on a gated clock"
   }
 }
 foreach {label figure} [list "setup at slow" [lindex $before 0] "hold at slow" [lindex $before 2] \
@@ -144,10 +144,10 @@ set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-Metal5 0.15
 global_route -start_incremental
 
-# A bank row on a gated clock is the tree stage's to fix, with the whole route after it.
-foreach row {0 1} {
-  if {![on_free_clock [$block findInst bank_clock_buffer_$row]]} {
-    error "bank row $row hangs on a gated clock: rebuild the lane from its tree stage"
+# A bank on a gated clock is the tree stage's to fix, with the whole route after it.
+foreach bank {0_0 0_1 1_0 1_1} {
+  if {![on_free_clock [$block findInst bank_clock_buffer_$bank]]} {
+    error "bank $bank hangs on a gated clock: rebuild the lane from its tree stage"
   }
 }
 

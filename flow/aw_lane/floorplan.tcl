@@ -65,33 +65,26 @@ set bank_master [[dict get $banks 0 0] getMaster]
 set bank_width [expr {double([$bank_master getWidth]) / $dbu}]
 set bank_height [expr {double([$bank_master getHeight]) / $dbu}]
 
-# Stack the bank column in rows. A band of 37 rows (140 um) holds the write-data and
-# read-data registers and the window logic of its pair.
+# Stand one pair of banks along the south edge, pins up, and one along the north edge, pins down,
+# so that the logic between them is one region. No vertical signal layer is free over a bank, so
+# a bank between two parts of the logic makes their nets and clock leaves detour round it.
 set site_width 0.48
 set row_height 3.78
-set band_rows 37
+set track 0.42
 set pin_halo_rows 2
 set side_halo [expr {10 * $site_width}]
 set bank_rows [expr {int(ceil($bank_height / $row_height))}]
-set facing_rows [expr {$bank_rows + $band_rows}]
-set pair_rows [expr {$facing_rows + $bank_rows}]
-set column_rows [expr {2 * $pair_rows}]
 
-# Stack the ports as one corridor above the column, four tracks a pin.
-set track 0.42
-set bus_pins [llength [get_ports w_rin_*]]
-set pin_pitch [expr {4 * $track}]
-set corridor_rows [expr {int(ceil($bus_pins * $pin_pitch / $row_height)) + 2}]
-
-# Fix the width by the die plan and take the height from the area at 52%.
+# Fix the width so that the top's lane step of width and 40 um channel is a multiple of its 48 um
+# strap pitch, and take the height from the area at 52%.
 set utilization 0.52
-set die_width 1400.0
+set die_width 1544.0
 set margin_x [expr {10 * $site_width}]
 set margin_y $row_height
 set core_width [expr {$die_width - 2 * $margin_x}]
 set area_rows [expr {int(ceil(($cell_area + $macro_area) / $utilization / $core_width / $row_height))}]
-set least_rows [expr {$column_rows + $pin_halo_rows + 2 * $corridor_rows}]
-# Keep at least a corridor's height of rows above the corridor for the north ports' registers.
+set corridor_rows [expr {int(ceil([llength [get_ports w_rin_*]] * 4 * $track / $row_height)) + 2}]
+set least_rows [expr {2 * ($bank_rows + $pin_halo_rows) + 2 * $corridor_rows}]
 set core_rows [expr {max($area_rows, $least_rows)}]
 set die_height [expr {$core_rows * $row_height + 2 * $margin_y}]
 puts [format "Outline: cells %.0f um2, banks %.0f um2, %d rows from the area, %d at least" \
@@ -110,25 +103,28 @@ foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
 make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
 make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
 
-# Face each pair across its band: word 0 below (MX, pins up), word 1 above (R0, pins down).
-# Centre the column, so that both ends of every band open to logic.
-set core_x [expr {$margin_x + $site_width * round(($core_width - $bank_width) / 2 / $site_width)}]
-foreach row {0 1} {
-  set lower_y [expr {$margin_y + $row * $pair_rows * $row_height}]
-  set upper_y [expr {$lower_y + $facing_rows * $row_height}]
-  place_macro -macro_name [[dict get $banks $row 0] getName] -location [list $core_x $lower_y] -orientation MX -exact
-  place_macro -macro_name [[dict get $banks $row 1] getName] -location [list $core_x $upper_y] -orientation R0 -exact
-}
-foreach row {0 1} {
-  foreach word {0 1} {
-    [dict get $banks $row $word] setPlacementStatus FIRM
-    set box [[dict get $banks $row $word] getBBox]
-    puts [format "Bank %d %d: %s at (%.2f, %.2f) to (%.2f, %.2f)" $row $word \
-      [[dict get $banks $row $word] getOrient] \
+# Row 0 stands on the south edge (MX, pins up) and row 1 on the north edge (R0, pins down), word 0
+# to the west and word 1 to the east, each flush with the core's side. Both stand on the row grid,
+# so that the row cuts leave whole rows.
+set west_x $margin_x
+set core_east [expr {double([[$block getCoreArea] xMax]) / $dbu}]
+set east_x [expr {$site_width * floor(($core_east - $bank_width) / $site_width)}]
+set south_y $margin_y
+set north_y [expr {$margin_y + ($core_rows - $bank_rows) * $row_height}]
+foreach row {0 1} y [list $south_y $north_y] orient {MX R0} {
+  foreach word {0 1} x [list $west_x $east_x] {
+    set bank [dict get $banks $row $word]
+    place_macro -macro_name [$bank getName] -location [list $x $y] -orientation $orient -exact
+    $bank setPlacementStatus FIRM
+    set box [$bank getBBox]
+    puts [format "Bank %d %d: %s at (%.2f, %.2f) to (%.2f, %.2f)" $row $word [$bank getOrient] \
       [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}] \
       [expr {double([$box xMax]) / $dbu}] [expr {double([$box yMax]) / $dbu}]]
   }
 }
+set gap_west [expr {$west_x + $bank_width + $side_halo}]
+set gap_east [expr {$east_x - $side_halo}]
+puts [format "North gap: cells from x %.2f to %.2f um" $gap_west $gap_east]
 check_macros
 
 # keep cells off the banks' edges, two rows deep where the pins are
@@ -146,10 +142,14 @@ proc port_names {patterns} {
   return $names
 }
 
-# Put the corridor just above the column, each east pin level with its west twin.
+# Centre the corridor on the logic between the bank rows, each east pin level with its west twin,
+# four tracks a pin.
 suppress_message PPL 70
-set column_top [expr {$margin_y + $column_rows * $row_height}]
-set corridor_y [expr {$track * ceil(($column_top + ($pin_halo_rows + 1) * $row_height) / $track)}]
+set pin_pitch [expr {4 * $track}]
+set bus_pins [llength [port_names {w_rin_valid w_rin_sof w_rin_data*}]]
+set logic_low [expr {$south_y + ($bank_rows + $pin_halo_rows) * $row_height}]
+set logic_high [expr {$north_y - $pin_halo_rows * $row_height}]
+set corridor_y [expr {$track * round((($logic_low + $logic_high) / 2 - ($bus_pins - 1) * $pin_pitch / 2) / $track)}]
 foreach bus {rin wout} layer {Metal3 Metal5} {
   set y $corridor_y
   foreach west [port_names "w_${bus}_valid w_${bus}_sof w_${bus}_data*"] {
@@ -161,22 +161,23 @@ foreach bus {rin wout} layer {Metal3 Metal5} {
 }
 puts [format "Corridor: west and east pins from y %.2f to %.2f um" $corridor_y [expr {$y - $pin_pitch}]]
 
-# Centre clk on the north edge, control pins to its west and the coefficient bus to its east.
+# Stand the north pins in the gap between the north banks, on every second Metal4 track: clk in
+# the middle, control pins to its west and the coefficient bus to its east.
 set west_pins [port_names {scan_out* scan_in* scan_en test_mode lane_index* rst_n}]
 set east_pins [port_names {coef_valid coef_index* coef_data*}]
-set north_pitch [expr {8 * $site_width}]
-set centre_x [expr {$site_width * round($die_width / 2 / $site_width)}]
-place_pin -pin_name clk -layer Metal4 -location [list $centre_x $die_height] -pin_size {0.2 0.8} -force_to_die_boundary
-set x $centre_x
-foreach pin [lreverse $west_pins] {
-  set x [expr {$x - $north_pitch}]
-  place_pin -pin_name $pin -layer Metal4 -location [list $x $die_height] -pin_size {0.2 0.8} -force_to_die_boundary
+set north_pitch [expr {2 * $site_width}]
+set pin_count [expr {[llength $west_pins] + 1 + [llength $east_pins]}]
+set first_x [expr {$site_width * round((($gap_west + $gap_east) / 2 - ($pin_count - 1) * $north_pitch / 2) / $site_width)}]
+set last_x [expr {$first_x + ($pin_count - 1) * $north_pitch}]
+if {$first_x < $gap_west - $side_halo || $last_x > $gap_east + $side_halo} {
+  error [format "north pins from x %.2f to %.2f um overrun the gap between the north banks" $first_x $last_x]
 }
-set x $centre_x
-foreach pin $east_pins {
+set x $first_x
+foreach pin [concat $west_pins clk $east_pins] {
+  place_pin -pin_name $pin -layer Metal4 -location [list $x $die_height] -pin_size {0.2 0.8} -force_to_die_boundary
   set x [expr {$x + $north_pitch}]
-  place_pin -pin_name $pin -layer Metal4 -location [list $x $die_height] -pin_size {0.2 0.8} -force_to_die_boundary
 }
+puts [format "North pins: %d from x %.2f to %.2f um" $pin_count $first_x $last_x]
 
 # check that every port has a pin
 foreach bterm [$block getBTerms] {

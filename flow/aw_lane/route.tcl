@@ -59,11 +59,12 @@ global_route -end_incremental
 # GlobalRouter::removeNet).
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 0.1 -verbose
-# Repair hold with a small margin, and keep 0.5 ns of setup on every path that gains a hold buffer.
-# Global routes read the clock nets round the banks as long detours, so they show hold misses that
-# the extracted wires do not: at a margin of 0.15 ns, four delay cells went onto one setup path
-# (lane route 3, -0.412 ns extracted).
-repair_timing -hold -hold_margin 0.05 -setup_margin 0.5 -verbose
+# Repair hold with a margin of 0.1 ns, which covers the fast corner's scaled wires in sign-off, and
+# keep 0.5 ns of setup on every path that gains a hold buffer. With the banks in one column, global
+# routes read the clock leaves round the column as long detours, and a margin of 0.15 ns put four
+# delay cells on one setup path (lane route 3, -0.412 ns extracted); with the banks on the edges,
+# the worst path's skew reads 0.095 ns on placement wires and 0.125 ns on global routes.
+repair_timing -hold -hold_margin 0.1 -setup_margin 0.5 -verbose
 
 # give each hold endpoint still missed a delay cell, where setup has 1 ns to spare
 estimate_parasitics -global_routing

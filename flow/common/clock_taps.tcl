@@ -75,7 +75,7 @@ proc hang_bank_branches {groups target_ns {stage_um 250.0} {stage_ns 0.12} {mast
     }
     lassign [$inst getLocation] x y
     set arrival [get_property [get_pins [$inst getName]/X] arrival_max_rise]
-    lappend taps [list $net $x $y $arrival]
+    lappend taps [list $net $x $y $arrival [llength $loads]]
   }
   if {![llength $taps]} {
     error "no tap for the bank clock branches on the free clock"
@@ -94,7 +94,10 @@ proc hang_bank_branches {groups target_ns {stage_um 250.0} {stage_ns 0.12} {mast
 
     set best ""
     foreach tap $taps {
-      lassign $tap net tap_x tap_y arrival
+      lassign $tap net tap_x tap_y arrival loads
+      if {$loads >= 8} {
+        continue
+      }
       set distance [expr {(abs($tap_x - $x) + abs($tap_y - $y)) / double($dbu)}]
       set stages [expr {[long_hops $distance $stage_um] + 1}]
       set stages [expr {max($stages, int(round(($target_ns - $arrival) / $stage_ns)))}]
@@ -106,6 +109,10 @@ proc hang_bank_branches {groups target_ns {stage_um 250.0} {stage_ns 0.12} {mast
     }
     lassign $best score tap distance stages estimate
     lassign $tap tap_net tap_x tap_y tap_arrival
+
+    # count the new load, so that no later branch takes the tap past the fanout limit
+    set index [lsearch -exact $taps $tap]
+    lset taps $index 4 [expr {[lindex $tap 4] + 1}]
 
     # Buffers 1 to stages-1 stand along the line from the tap to the pins' centre; the last drives
     # the pins from their centre, and keeps the name that the reports and the ECO stage use.
