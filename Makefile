@@ -210,6 +210,7 @@ signoff:
 	status=0; \
 	$(MAKE) --no-print-directory lane top || status=1; \
 	signoff run signoff/aw_lane.toml -j $(NUM_CORES) --out build/signoff/aw_lane || status=1; \
+	$(PYTHON) scripts/power_sources.py --check build/aw_top/6_final.odb || status=1; \
 	signoff run signoff/aw_top.toml -j $(NUM_CORES) --out build/signoff/aw_top || status=1; \
 	for check in xsim scan-sim hold-check flat-timing; do \
 	  $(MAKE) --no-print-directory $$check || status=1; \

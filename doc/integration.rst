@@ -168,9 +168,10 @@ The specification allows a static IR drop of 3% on each rail, shared as
 0.10% in its whole sign-off run on lane route 3 (*Lane sign-off*). The top's
 IR-drop check passes in its whole run on top route 4 (*Top sign-off*), whose
 record keeps no figure. That check fed the top along the whole length of its
-TopMetal2 straps, because the top's sign-off configuration names no feed
-points. If your grid feeds the straps only at points, check the drop again
-with those points.
+TopMetal2 straps, because the top's sign-off configuration then named no feed
+points. It now feeds each strap every 200 um, as the design plan (section
+Power) describes, and the drop has not yet been measured that way. If your
+grid feeds the straps at other points, check the drop again with those points.
 
 Keep-outs and layers
 --------------------

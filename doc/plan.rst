@@ -754,8 +754,24 @@ the memories' pins, which is why the memories' Metal5 straps sit halfway
 between.
 
 The top is fed at points on TopMetal2 in a regular array, as the chip would
-feed it, never over whole straps. Both routed grids pass the flow's
-connection check, with every supply pin on its net and both nets connected,
-and the lane's grid passes sign-off's grid check. Static IR drop is not yet
-measured. In the lane's sign-off run the power and IR-drop checks did not
-build, and the top's sign-off run had not finished in this pass.
+feed it, never over whole straps. The chip is taken to be a flip-chip whose
+redistribution layer crosses the block in vertical lines, VDD and VSS
+alternating every 100 um, which drop onto each TopMetal2 strap of their net.
+Each strap is therefore fed every 200 um, about the pitch of a flip-chip's
+power bumps, and the VSS points stand halfway between the VDD points.
+
+The points were taken from the top's database after its power grid
+(``3_pdn.odb``, on the 6,376 um die). There are 806 VDD points, 31 on each of
+the 26 VDD straps, and 800 VSS points, 32 on each of the 25 VSS straps. The
+columns are centred on the die and none lies nearer than 50 um to a strap's
+end. ``scripts/power_sources.py`` writes them into the top's sign-off
+configuration and checks that each lies on its own net's wire. After a change
+to the top's grid you rewrite them with its ``--write`` option.
+``make signoff`` runs its ``--check`` option on the routed database, which
+fails when a point is off its wire or the table no longer matches the grid.
+
+Both routed grids pass the flow's connection check, with every supply pin on
+its net and both nets connected, and the lane's grid passes sign-off's grid
+check. Static IR drop is not yet measured. In the lane's sign-off run the
+power and IR-drop checks did not build, and the top's sign-off run had not
+finished in this pass.
