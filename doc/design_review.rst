@@ -19,6 +19,14 @@ back-to-back 14-row fields, the mark ring with 48 sets queued, the bridge
 under each reset alone, and the memory priorities. Cases that held are not
 listed.
 
+The first full pass through layout (lane route 3 and top route 4) was read
+afterwards for faults of the floorplan, the outline, the clock and the
+closure stages, which are rows 27 to 32. The lane floorplan that fixes row 27
+and the new outline were reviewed in the same way before the lane was routed.
+Rows 33 to 35 are the cases raised against the rejected candidates and the
+outline, and rows 36 to 40 the findings of the review of the changed plan
+sections.
+
 A serious finding breaks the function or a target. A moderate one leaves an
 outcome wrong or undecidable in a corner case, and a minor one is a false
 statement or a gap that a verifier would trip on. *Covered by* names the
@@ -340,3 +348,133 @@ Findings
        it or of an earlier row is sent after the reset ends.
      - ``core_reset`` run, with a three-cycle rst_n pulse with bursts in
        flight
+   * - 27
+     - The bank column splits the lane's logic
+     - serious
+     - The banks stand in one column in the middle of the lane (x = 348 to
+       1,051 um, y = 4 to 840 um), and no vertical signal layer is free over a
+       bank. Nets and clock leaves between the flanks detour round the column,
+       which placement does not see. The clk net reads 0.119 pF on placement
+       wires and 0.300 pF on global routes, the worst path's skew 0.23 ns and
+       0.72 ns, and 19 leaf nets reach 334 ps of slew at typ.
+     - Stand two banks on the south edge (MX) and two on the north edge (R0),
+       each pin edge facing one logic region between them. See the plan's
+       Floorplan section.
+     - Lane placement 4 and its tree, judged on placement wires and global
+       routes by flow/aw_lane/judge.tcl (run record *Lane route 4*)
+   * - 28
+     - The die is 3.46:1 against about 4:1
+     - serious
+     - The lane's 1,400 um width came from the first die plan and its height
+       from the measured area, so the die came to 5,800 x 1,678.32 um.
+     - A 1,544 um lane at the same area gives a die of 6,376 x 1,553.58 um
+       (4.10:1, 9.91 mm2).
+     - The floorplan check, and the outline goals of the whole sign-off runs
+       at both levels
+   * - 29
+     - The post-route ECO stage is off
+     - serious
+     - Its incremental detailed route stops with DRT-1010 on non-orthogonal
+       kept wires where the router's own wires meet the banks' Metal2 pins off
+       the track grid, and at an east port.
+     - See run record *Lane route 4*, section ECO stage.
+     - ``make lane-eco`` on the routed lane
+   * - 30
+     - Hold misses at the fast corner
+     - moderate
+     - 15 lane endpoints reach -0.091 ns at fast in sign-off: scan hops in the
+       line buffer and the lane sequencer, and the reset synchronizer's short
+       paths.
+     - The chains are stitched by location in one logic region, and hold is
+       repaired at global route with a margin of 0.1 ns, which covers the
+       fast corner's scaled wires.
+     - The lane's whole sign-off run (hold at fast and slow, both modes)
+   * - 31
+     - The design's own bench is below the mutant bars at a release
+     - serious
+     - At a release only tb/aw_tb.sv counts. It catches 25 of 30 mutants at
+       the top and 27 of 30 in the lane, so the top's release run fails.
+     - Port-visible checks and a directed case for each survivor's function
+       in the top-level testbench.
+     - Mutant runs of the own bench at both levels, with two seeds (run
+       record *Mutants at release*)
+   * - 32
+     - Utilization of the top and cell count stay below the plan
+     - minor
+     - A full-width strip at 52% would be shorter than the coefficient
+       memory, and the cell count is about 135,000 against about 81,000 at
+       the only LANE_COLUMNS that gives 16 pixels a cycle.
+     - Reported as measured, not padded or cut.
+     - The floorplan check and the cell count, listed as open items of
+       sign-off
+   * - 33
+     - A column against one edge closes its bands
+     - serious
+     - With the column at the west edge, bands 0 and 1 open only to the east.
+       A leaf from above bank 1_1 into band 1 at x = 170 um runs about
+       1,257 um round the east end, against about 500 um in the centred
+       column, and a band 0 to band 1 net 420 um apart runs about 1,240 um.
+     - Rejected. The banks stand on the north and south edges instead.
+     - Lane placement 4 and its tree judged at global route (run record
+       *Lane route 4*)
+   * - 34
+     - A 1,520 um lane stops the top's grid script
+     - serious
+     - The step of 1,560 um gives a Metal4 strap pitch of 47.27 um (98.48
+       sites), off the track grid.
+     - The lane is 1,544 um wide, a step of 1,584 um (33 x 48 um).
+     - The top's floorplan and grid stages on the new lane (top placement on
+       the placed lane's views), and the top's IR drop in its whole sign-off
+       run
+   * - 35
+     - North-edge banks leave little room for the north pins
+     - moderate
+     - Two banks take 1,405.66 um of a 1,510 um core, which leaves a gap of
+       about 104 um, where only 13 of the 69 coefficient pins fit at 3.84 um.
+     - The pins stand in the gap on every second Metal4 track (0.96 um),
+       registered just below it, and the wider lane gives 128 um.
+     - The lane floorplan stage (79 pins from x = 734.40 to 809.28 um) and
+       the floorplan check's north-gap item
+   * - 36
+     - The top's placement and the bus plan keep the 1,400 um lane's places
+     - moderate
+     - The plan put raster in from y = 1,559.88 to 1,670.76 um, above the new
+       die top at 1,553.58 um, the lanes at x = 40, 1,480, 2,920 and 4,360 um
+       and the coefficient memory over a channel that has moved.
+     - The Floorplan and Bus plan sections take the new places from the
+       floorplan logs.
+     - The top's floorplan stage on the new lane and the floorplan check
+   * - 37
+     - The frozen outline fails the new outline limits
+     - moderate
+     - The RTL freeze table gave 5,800 x 1,678.32 um, which is 3.46:1 against
+       the specification's 3.8:1 to 4.2:1, and the open items kept the
+       outline ratio as a miss.
+     - The freeze table gives the new outline, and the outline ratio leaves
+       the open items once a whole run passes it.
+     - The outline goals of the whole sign-off runs
+   * - 38
+     - The top's utilization figures are from the old die
+     - minor
+     - The plan gave 2,134,944 um2 outside the lanes and 19.2%. The new
+       outline gives 2,295,065 um2 and 17.8% at the floorplan.
+     - The Floorplan section takes the new figures.
+     - The top's floorplan stage and the floorplan check
+   * - 39
+     - The lane and clocking text does not match the scripts
+     - minor
+     - The plan hung each row of banks on one branch, where the tree stage
+       now gives each bank its own, and put the lane's clk pin at the centre
+       of the north edge, where it stands at x = 743.04 um in the gap. The
+       gap is 128.05 um once the east bank snaps to the site grid.
+     - Correct the three statements.
+     - The lane's tree and floorplan stages
+   * - 40
+     - Two bank branches can share a clock tap past the fanout limit
+     - minor
+     - The tap list is taken once. A tap with 7 buffer loads is eligible, and
+       two banks that both choose it leave it with 9 loads against the limit
+       of 8.
+     - Each branch adds a load to its tap's count, and a tap at 8 is skipped.
+     - The lane's tree stage (one tap for each bank) and the fanout check of
+       the lane's whole sign-off run

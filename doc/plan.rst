@@ -373,9 +373,15 @@ report, a review finding or a failing test.
 =====================  ==================================================
 Outline at the freeze  Size
 =====================  ==================================================
-Lane (``aw_lane``)     1,400.00 x 1,357.02 um
-Die (``aw_top``)       5,800.00 x 1,678.32 um, 9,734,256 um2
+Lane (``aw_lane``)     1,544.00 x 1,232.28 um, 1,902,640 um2
+Die (``aw_top``)       6,376.00 x 1,553.58 um, 9,905,626 um2 (4.10:1)
 =====================  ==================================================
+
+The specification's limits on the outline are 1,920,000 um2 for the lane
+and 10,000,000 um2 and 3.8:1 to 4.2:1 for the die. The first full pass was
+built on a 1,400 um lane, 1,357.02 um tall, in a die of 5,800 x 1,678.32 um
+(3.46:1). The lane was then reshaped at the same area and its banks moved to
+its north and south edges (see Floorplan), with the RTL unchanged.
 
 One change was made after the layouts were built, for a failing gate-level
 run. It touches only the assertions of three lane files: each check is armed
@@ -439,19 +445,18 @@ tall, and a die of 5,800 x 1,678.32 um (3.46:1), because that width came from
 the first die plan and the height from the measured area.
 
 Utilization of the top. The area outside the lanes is the die less the four
-lanes, 9,734,256 - 7,599,312 = 2,134,944 um2. The top's synthesized cells
-(160,380 um2) and its memories (249,079 um2) fill 19.2% of it at the
-floorplan. After routing, with its repair, clock and hold buffers, the flow
-reports 22.1% (212,189 um2 of cells and the memories over 2,090,829 um2).
-This is against about 30% in the first plan and 52% in the requirements. A
-full-width strip at 52%
-would be only about 136 um tall, less than the coefficient memory, so the top
-cannot reach 52%. It falls below the plan's 30% for three reasons:
+lanes, 9,905,626 - 7,610,561 = 2,295,065 um2. The top's synthesized cells
+(160,300 um2) and its memories (249,079 um2) fill 17.8% of it at the
+floorplan. This is against about 30% in the first plan and 52% in the
+requirements. A full-width strip at 52% would be only about 136 um tall, less
+than the coefficient memory, so the top cannot reach 52%. It falls below the
+plan's 30% for three reasons:
 
-- Its logic is smaller than estimated (212,189 um2 routed against 280,000 um2).
+- Its logic is smaller than estimated (212,189 um2 routed in top route 4
+  against 280,000 um2).
 - The band under the coefficient memory is 121 um rather than about 61 um.
-- The lane is 207 um taller than planned, which lengthens the margins and
-  channels beside the lanes.
+- The lane is 82 um taller and 144 um wider than the first outline, which
+  lengthens the margins and channels beside the lanes.
 
 The figure is reported as measured and is not padded. It stays among the open
 items of sign-off.
@@ -492,10 +497,11 @@ worked through and rejected:
   bands' wiring.
 
 With the pairs on the north and south edges, only the north edge is short of
-room. The two north banks leave a gap of 128.74 um between them, and the
+room. The two north banks leave a gap of 128.05 um between them, and the
 lane's 79 north pins stand in it on every second Metal4 track (0.96 um), from
 x = 734.40 to 809.28 um, with the reset, lane number and scan pins to the west
-of clk and the coefficient bus to its east. Their registers are placed just
+of clk and the coefficient bus to its east. clk stands at x = 743.04 um,
+29 um west of the lane's centre. Their registers are placed just
 below the gap.
 
 Cells are kept 10 sites from the banks' sides and two rows from their edges.
@@ -504,17 +510,21 @@ and east pins of the two buses stand from y = 561.54 to 670.74 um, one every
 1.68 um (four tracks), and each east pin is level with its west twin.
 
 Placement is not guided by regions. Left to itself it puts the row-coefficient
-unit above the bank column, under the coefficient pins, the stations at the
-ends of the corridor and the output row buffer along the west edge. A region
+unit across the north half and down the east side, below the coefficient
+pins, the line buffer's registers along the banks' pin edges, the window and
+the bilinear stage near the south banks, the output row buffer in the
+south-west of the region and the stations at the ends of the corridor (lane
+placement 4). A region
 that drew the output row buffer east, towards the egress station, made both
 congestion and timing worse (run record *Lane region trial*).
 
-Top. The lanes stand R0 at x = 40, 1,480, 2,920 and 4,360 um on the south
-edge of the core (y = 3.78 to 1,360.80 um), so each east pin faces its neighbour's west twin across a
-40 um channel. The three memories hang from the north edge of the core, R0
-with their pins down: the coefficient memory at x = 2,508.00 to 3,292.48 um,
-centred over the channel between lanes 1 and 2, and the weight memory (2,081.76
-to 2,498.40 um) and the mark memory (1,655.52 to 2,072.16 um) to its west. The
+Top. The lanes stand R0 at x = 40, 1,624, 3,208 and 4,792 um on the south
+edge of the core (y = 3.78 to 1,236.06 um), so each east pin faces its
+neighbour's west twin across a 40 um channel. The three memories hang from
+the north edge of the core, R0 with their pins down: the coefficient memory at
+x = 2,796.00 to 3,580.48 um, centred over the channel between lanes 1 and 2,
+and the weight memory (2,369.76 to 2,786.40 um) and the mark memory (1,943.52
+to 2,360.16 um) to its west. The
 fit engine, the field sequencer, the registers and the mark port are placed in
 the band under and beside the memories. The ingress unit is in the north-west
 corner and drops to lane 0's west pins through the west margin. The egress port
@@ -523,8 +533,8 @@ register is in the north-east corner, fed from lane 3 through the east margin.
 The channels take no cells except across the corridor, where a soft blockage
 reaching two rows beyond the lane pins leaves room for repeaters. TopMetal1 is
 blocked over the lanes, which carry their grid on it. Raster in stands on the
-west edge from y = 1,670.76 um down to 1,559.88 um, and warped out on the east
-edge from y = 1,670.76 um down to 1,561.56 um, both on Metal3 at 1.68 um. The
+west edge from y = 1,546.02 um down to 1,435.14 um, and warped out on the east
+edge from y = 1,546.02 um down to 1,436.82 um, both on Metal3 at 1.68 um. The
 north pins are on every second TopMetal1 track (4.56 um). clk and rst_n are at
 the centre with the test pins east of them, the APB pins are centred over the
 weight memory and the mark pins over the mark memory.
@@ -541,7 +551,7 @@ TopMetal2              not used                             horizontal supply st
 =====================  ===================================  ==============================
 
 Over a bank only Metal5 is free for signals, so the feedthrough buses run on
-Metal3 and Metal5 in the corridor above the bank column.
+Metal3 and Metal5 in the corridor across the middle of the logic region.
 
 Bus plan
 --------
@@ -607,7 +617,7 @@ lane and not padded towards a target. It is identical in all four instances,
 because they are one layout. The top's trunk supplies the rest of the
 insertion. It runs from the clk pin at the centre of the north edge along the
 strip, splits at the channels between lanes 0 and 1 and between lanes 2 and 3,
-and ends at each lane's clk pin at the centre of its north edge. It aims the
+and ends at each lane's clk pin in the gap between its north banks. It aims the
 top's registers at a mean of 4.6 ns and each lane's latest register at 4.7 ns
 by the lane's timing view, because the latest registers lie about 0.19 ns
 after their mean and the derate adds 5%.
@@ -632,9 +642,10 @@ registers spread wider than the top's, because the lane tree is not padded
 and its own spread adds to the trunk's.
 
 The memory clock pins are taken early to gain read margin. In the lane each
-row of banks hangs on a branch of its own, tapped from the free-running tree
-beside a buffer whose arrival suits it and aimed at 0.7 ns before the flops'
-mean; the branch never starts behind a clock gate. Registers on port
+bank hangs on a branch of its own, tapped from the free-running tree beside a
+buffer whose arrival suits it and aimed at 0.7 ns before the flops' mean. A
+branch never starts behind a clock gate, and no tap takes more branches than
+the fanout limit of 8 allows. Registers on port
 paths are held within 0.3 ns of their clock's mean arrival at both corners,
 which sign-off requires and which also meets the specification's spread of
 0.8 ns.
@@ -748,7 +759,7 @@ Top    TopMetal2  8 um every 30 um, horizontal, VDD and VSS             the top'
 =====  =========  ====================================================  =================================
 
 The TopMetal2 straps are shifted so that none grazes a memory's lower edge,
-where its vias would have no room. The nearest lies 8.48 um from a memory
+where its vias would have no room. The nearest lies 8.68 um from a memory
 edge. A Metal5 strap under a TopMetal2 strap would block the stacked vias from
 the memories' pins, which is why the memories' Metal5 straps sit halfway
 between.
