@@ -602,6 +602,8 @@ module aw_tb;
     end
     if (wout_valid === 1'b1) begin
       take_warped();
+    end else if (wout_sof !== 1'b0) begin
+      fail($sformatf("wout_sof %b without a warped beat", wout_sof));
     end
   endfunction
 
@@ -765,6 +767,17 @@ module aw_tb;
 
     drive_mark(taken);
   endfunction
+
+  // The core reset asserts asynchronously, so the port registers clear before the next edge.
+  always @(negedge rst_n) begin : reset_outputs
+    #0.5;
+    if (checks_on && !rst_n) begin
+      if (rin_ready !== 1'b0 || mark_ready !== 1'b0 || wout_valid !== 1'b0 || wout_sof !== 1'b0) begin
+        fail($sformatf("rin_ready %b mark_ready %b wout_valid %b wout_sof %b as rst_n falls", rin_ready, mark_ready,
+                       wout_valid, wout_sof));
+      end
+    end
+  end
 
   // raster in, warped out and mark in
   always @(posedge clk) begin : core_streams
@@ -1910,6 +1923,34 @@ module aw_tb;
     repeat (3) @(posedge apb_clk);
 
     phase("stream from field 0 a third time");
+    write_scales();
+    write_settings(0);
+
+    // Drop rst_n between two edges while the field's first warped beat is on the port, so that
+    // only the reset itself can clear wout_valid and wout_sof before the next edge.
+    phase("core reset between edges while the field's first warped beat is on the port");
+    waited = 0;
+    while (schedule[core_cycle % SCHEDULE_SIZE] != 1) begin
+      @(negedge clk);
+      waited++;
+      if (waited > 20000) begin
+        abort("the field's first warped beat was never due");
+      end
+    end
+    if (wout_valid !== 1'b1 || wout_sof !== 1'b1) begin
+      fail($sformatf("wout_valid %b wout_sof %b at the field's first warped beat", wout_valid, wout_sof));
+    end
+    #1.0;
+    next_rst_n = 1'b0;
+    rst_n = 1'b0;
+    build_play(1, 1);
+    mark_limit = 1;
+    wait_cycles(3);
+    next_rst_n = 1'b1;
+    @(posedge rst_n);
+    repeat (3) @(posedge apb_clk);
+
+    phase("stream from field 0 a fourth time");
     write_scales();
     write_settings(0);
   endtask

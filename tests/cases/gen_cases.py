@@ -258,7 +258,8 @@ def below_step(vertex, sixteenths, column, depth):
 
     A cubic term and small changes to the other three terms are solved ten bits
     at a time. The column must be odd, and its displacement is 1/16 pixel
-    lower than an E a little higher would give.
+    lower than an E a little higher would give. A negative depth puts E that
+    far above the step, so that an E a little lower moves the sample instead.
     """
     words = on_step(vertex, sixteenths)
     terms = [words[0], words[1], words[3], words[6]]
@@ -279,7 +280,7 @@ def below_step(vertex, sixteenths, column, depth):
     words[1] += slope
     words[3] += square
     words[6] += cube
-    if model.column_sum([words[0], words[1], words[3], words[6]], column) % 2**42 != 2**42 - depth:
+    if model.column_sum([words[0], words[1], words[3], words[6]], column) % 2**42 != -depth % 2**42:
         raise ValueError(f"column {column} is not {depth} below a step")
     return words
 
@@ -444,6 +445,17 @@ def halo():
     written = (below_step(128, 20, 161, 1000), below_step(896, -20, 801, 2))
     sets.append(fitted_set(rng, layout, none, across, rows, written=written))
     rasters.append(bands(noise(rng, 7), vertical_stripes(4, 2, 1), horizontal_stripes(3, 2, 1)))
+
+    # Put E one unit above a step near the end of each lane's row, dx in lanes 0 and 3 and dy
+    # in lanes 1 and 2, so that an evaluator whose E comes out even a little low after stepping
+    # across most of the lane moves the sample. The odd E gives the differences busy low bits.
+    # These fields have their own generator to leave the others as they were.
+    step_rng = np.random.default_rng(19)
+    for columns in ((247, 503), (1017, 763)):
+        written = (below_step(128 * (columns[0] // 128), 20, columns[0], -1),
+                   below_step(128 * (columns[1] // 128), -20, columns[1], -1))
+        sets.append(fitted_set(step_rng, layout, none, none, rows, written=written))
+        rasters.append(noise(step_rng, rows))
     return Case(weights, sets, rasters)
 
 
@@ -483,6 +495,54 @@ def saturating_set(rng, weights, signs, rows, terms=range(model.TERMS), **option
     return mark_set
 
 
+def exact_offsets(row, target, adjust=(12, 13, 14, 15)):
+    """Offsets whose sum of products with one weight row is exactly `target`.
+
+    The larger weights take the bulk at up to full scale, and two of the
+    spare marks, whose weights are coprime, take the rest exactly.
+    """
+    row = [int(weight) for weight in row]
+    pair = next((a, b) for a in adjust for b in adjust
+                if a < b and row[a] and row[b] and np.gcd(row[a], row[b]) == 1)
+    offsets = [0] * model.MARKS
+    rest = target
+    for m in sorted(set(range(model.MARKS)) - set(pair), key=lambda m: -abs(row[m])):
+        if row[m]:
+            offsets[m] = int(np.clip(rest // row[m], -32768, 32767))
+            rest -= row[m] * offsets[m]
+
+    # solve row[a] x + row[b] y = rest with the smallest offsets
+    a, b = pair
+    g, p, q = extended_gcd(row[a], row[b])
+    x, y = p * rest, q * rest
+    k = round(-x / row[b]) if abs(row[b]) > abs(row[a]) else round(y / row[a])
+    x, y = x + k * row[b], y - k * row[a]
+    offsets[a], offsets[b] = x, y
+    if g != 1 or max(abs(x), abs(y)) > 32767 or sum(w * d for w, d in zip(row, offsets)) != target:
+        raise ValueError(f"no offsets give {target}")
+    return offsets
+
+
+def extended_gcd(a, b):
+    if b == 0:
+        return (abs(a), 1 if a > 0 else -1, 0)
+    g, p, q = extended_gcd(b, a % b)
+    return g, q, p - (a // b) * q
+
+
+def boundary_set(weights, term, targets, rows):
+    """A set whose sums for one term fall exactly on the targets (x, y), next to the ends of sat32."""
+    offsets_by_axis = []
+    for shift, target in zip((0, 16), targets):
+        row = [model.signed(weights[16 * term + m] >> shift, 16) for m in range(model.MARKS)]
+        if (weights[model.SCALE_WORD + term] >> shift) & 15:
+            raise ValueError("boundary set needs a shift of 0")
+        offsets_by_axis.append(exact_offsets(row, target))
+    dx, dy = offsets_by_axis
+    marks = [((dy[m] & 0xffff) << 16) | (dx[m] & 0xffff) for m in range(model.MARKS)]
+    return MarkSet(marks, model.MARKS, rows)
+
+
 def fields():
     rng = np.random.default_rng(13)
     layout = mark_layout(rng, 4, 4, height=1024)
@@ -500,6 +560,13 @@ def fields():
         shapes(rng, 14, 80),
         bands(solid(7, 9), noise(rng, 7)),
     ]
+
+    # A long field lets the row forward differences run for 256 rows, so that an error in
+    # their low bits grows into the displacement. It has its own generator to leave the
+    # other fields as they were.
+    long_rng = np.random.default_rng(18)
+    sets.append(fitted_set(long_rng, layout, *realistic_polynomial(long_rng), 256, spread=0.5))
+    rasters.append(noise(long_rng, 256))
     return Case(weights, sets, rasters)
 
 
@@ -519,6 +586,17 @@ def marks():
         pixels_x, pixels_y = realistic_polynomial(rng)
         sets.append(fitted_set(rng, layout, pixels_x, pixels_y, rows, count=count))
     rasters = [shapes(rng, 16, 100), bands(solid(8), noise(rng, 8))]
+
+    # Sums one step inside and one step beyond each end of sat32, on both axes, for the terms
+    # whose weights reach that far. The bench reads term n mod 10 of set n back.
+    boundaries = {
+        23: (3, ((1 << 31) - 2, -(1 << 31) + 1)),
+        24: (4, (1 << 31, -(1 << 31) - 1)),
+        26: (6, (-(1 << 31) + 1, (1 << 31) - 2)),
+        27: (7, (-(1 << 31) - 1, 1 << 31)),
+    }
+    for n, (term, targets) in boundaries.items():
+        sets[n] = boundary_set(weights, term, targets, sets[n].rows)
     return Case(weights, sets, rasters)
 
 
