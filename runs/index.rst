@@ -376,7 +376,6 @@ finish in this pass.
      - 0 router violations, 0 antenna violations
      - 221,723 um2 (22.5%), 14,436 cells, 4.63% hold buffers
      - `Top route 4 <top_route_4.rst>`__
-
    * - Top sign-off, whole run on top route 4
      - aw_top
      - whole sign-off, OPEN (lvs, levels), DRC main deck 0 markers
@@ -387,6 +386,26 @@ finish in this pass.
      - 0 markers
      - as top route 4
      - `Top sign-off <top_signoff.rst>`__
+   * - Lane placement 4 (banks on the north and south edges)
+     - aw_lane
+     - placement, clock tree, both judged at global route
+     - +0.034 ns, -0.644 ns (ideal clocks); tree +0.290 ns, -0.551 ns
+     - 0 ns at placement
+     - +0.079 ns fast after the tree
+     - 0
+     - not run
+     - 1,009,741 um2 (53.7%) placed
+     - `Lane route 4 <lane_route_4.rst>`__
+   * - Lane route 4, first run
+     - aw_lane
+     - routing, extraction
+     - +0.208 ns (flow, extracted, scaled)
+     - 0 ns
+     - +0.201 ns slow, +0.047 ns fast
+     - 0
+     - 0 router violations, 0 antenna violations, 2 fanout misses
+     - 59.5%, 1.33% hold buffers
+     - `Lane route 4 <lane_route_4.rst>`__
 The flat timing of both levels on the routed views is recorded in `Flat
 timing <flat_timing.rst>`__. ``runs/signoff.csv`` holds the figures of the
 levels' sign-off runs, written by ``signoff run --record``.
