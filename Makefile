@@ -107,12 +107,12 @@ lane-final: lane-route
 	  flow/aw_lane/final.tcl flow/common/arrivals.tcl $(LANE_COMMON) -- \
 	  $(LANE_OPENROAD_ROUTE) flow/aw_lane/final.tcl
 
-# Patch the routed lane against its extracted wires and route the changes. The scratch folder
-# keeps the extracted parasitics from before and after. The patch is off by default
-# (LANE_ECO_APPLY=0), because its incremental route stops with DRT-1010 on kept wires at the
-# banks' pins; the stage then passes the routed lane through and reports what it would mend.
+# Patch the routed lane against its extracted wires and route the changes, or pass it through
+# unchanged when every slack, slew, load and fanout is met on sign-off's scaled parasitics. The
+# scratch folder keeps the extracted parasitics from before and after. LANE_ECO_APPLY=0 passes the
+# lane through in any case and reports what the patch would mend.
 LANE_ECO_DIR := build/lane_eco
-LANE_ECO_APPLY ?= 0
+LANE_ECO_APPLY ?= 1
 
 lane-eco: lane-final
 	$(STAGE) $(LANE_BUILD)/7_eco.odb $(LANE_BUILD)/6_final.odb $(LANE_SDC) \

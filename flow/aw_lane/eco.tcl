@@ -32,6 +32,18 @@ proc extract_both_corners {prefix} {
   }
 }
 
+# Count a driver's loads without antenna diodes, which sign-off counts as capacitance and not as
+# fanout.
+proc logic_fanout {pin} {
+  set loads 0
+  foreach load [get_pins -of_objects [get_nets -of_objects [get_pins $pin]] -filter "direction==input"] {
+    if {[get_property [get_cells -of_objects $load] ref_name] ne "sg13g2_antennanp"} {
+      incr loads
+    }
+  }
+  return $loads
+}
+
 # count the distinct pins that break each limit at either corner
 proc count_violators {} {
   utl::teeStringBegin
@@ -42,8 +54,10 @@ proc count_violators {} {
   foreach line [split $text \n] {
     if {[regexp {^max (slew|capacitance|fanout)} $line -> found]} {
       set check $found
-    } elseif {$check ne "" && [regexp {^(\S+)\s.*\(VIOLATED\)} $line -> pin]} {
-      dict lappend pins $check $pin
+    } elseif {$check ne "" && [regexp {^(\S+)\s+([\d.]+)\s.*\(VIOLATED\)} $line -> pin limit]} {
+      if {$check ne "fanout" || [logic_fanout $pin] > $limit} {
+        dict lappend pins $check $pin
+      }
     }
   }
   return [lmap check {slew capacitance fanout} {llength [lsort -unique [dict get $pins $check]]}]

@@ -108,15 +108,6 @@ if {$setup_wns < $::env(ROUTE_WNS_LIMIT)} {
 
 # repair antennas on the global routes, with a wide margin for the detailed router's layer choice
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 40
-
-# Repair fanout again, because each diode is a load: one net with seven loads took six diodes and
-# broke the limit of 8 (lane route 4, first run, two nets). Then guard the changed nets again.
-estimate_parasitics -global_routing
-repair_design -slew_margin 40 -cap_margin 20
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental
-repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 40
 check_placement -verbose
 
 # route in detail
