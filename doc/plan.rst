@@ -535,9 +535,14 @@ reaching two rows beyond the lane pins leaves room for repeaters. TopMetal1 is
 blocked over the lanes, which carry their grid on it. Raster in stands on the
 west edge from y = 1,546.02 um down to 1,435.14 um, and warped out on the east
 edge from y = 1,546.02 um down to 1,436.82 um, both on Metal3 at 1.68 um. The
-north pins are on every second TopMetal1 track (4.56 um). clk and rst_n are at
-the centre with the test pins east of them, the APB pins are centred over the
-weight memory and the mark pins over the mark memory.
+north pins are on every second TopMetal1 track (4.56 um). clk and rst_n stand
+20 um east of the coefficient memory, with the test pins east of them, and the
+APB pins are centred over the weight memory and the mark pins over the mark
+memory. clk is kept off the memories because TopMetal1 over a memory is broken
+by the grid's via stacks. With clk at the die's centre, over the coefficient
+memory, its port net ran 1,868 um round the memory to the root buffer below
+it, at 0.30 pF, and every register was clocked about 0.5 ns later than the
+tree stage had estimated (top route 5, first run).
 
 Layers.
 
@@ -615,7 +620,7 @@ warped out would change before the blanker driver samples it.
 The lane's tree is left as clock-tree synthesis builds it, balanced within the
 lane and not padded towards a target. It is identical in all four instances,
 because they are one layout. The top's trunk supplies the rest of the
-insertion. It runs from the clk pin at the centre of the north edge along the
+insertion. It runs from the clk pin east of the coefficient memory along the
 strip, splits at the channels between lanes 0 and 1 and between lanes 2 and 3,
 and ends at each lane's clk pin in the gap between its north banks. It aims the
 top's registers at a mean of 4.6 ns and each lane's latest register at 4.7 ns

@@ -19,6 +19,7 @@ TARGETS = {
         "utilization_band_pct": 5.0,
         "macros": {BANK: 4},
         "bank_edges": True,
+        "clock_off_centre_pct": 5.0,
         "keep_out_side_um": 4.8,
         "keep_out_end_um": 7.56,
         "edges": [("w_", "west"), ("e_", "east"), ("", "north")],
@@ -28,6 +29,7 @@ TARGETS = {
     },
     "top": {
         "width_um": 6376.0,
+        "clock_off_centre_pct": 10.0,
         "utilization_pct": 30.0,
         "utilization_band_pct": 5.0,
         "macros": {
@@ -141,8 +143,14 @@ def check_pins(block, targets, die):
     else:
         box = box_of(pin.getBPins()[0].getBoxes()[0], block)
         centre, middle = (box[0] + box[2]) / 2, (die[0] + die[2]) / 2
-        report("pins/clock", edge_of(box, die) == "north" and abs(centre - middle) <= 0.05 * (die[2] - die[0]),
-               f"clk on the {edge_of(box, die)} edge at x {centre:.1f} um, die centre {middle:.1f} um")
+        share = targets["clock_off_centre_pct"]
+        over = [inst.getName() for inst in block.getInsts() if inst.getMaster().isBlock()
+                and inst.getMaster().getName() != "aw_lane"
+                and box_of(inst.getBBox(), block)[0] <= centre <= box_of(inst.getBBox(), block)[2]]
+        report("pins/clock", edge_of(box, die) == "north" and not over
+               and abs(centre - middle) <= share / 100.0 * (die[2] - die[0]),
+               f"clk on the {edge_of(box, die)} edge at x {centre:.1f} um, die centre {middle:.1f} um, "
+               f"plan within {share:.0f}% of the width" + (f", over {over}" if over else ", over no memory"))
 
 
 # macros, their orientation and keep-outs

@@ -236,9 +236,13 @@ proc place_north {pins x} {
   }
 }
 
-# Centre clk and rst_n on the north edge, with the test pins east of them.
-place_north {clk rst_n} [expr {$die_width / 2}]
-place_north [port_names {scan_en test_mode scan_in* scan_out*}] [expr {$die_width / 2 + 3 * $north_pitch}]
+# Put clk and rst_n just east of the coefficient memory, with the test pins east of them. Over a
+# memory, TopMetal1 is broken by the grid's via stacks, and the clk port net took a 1,868 um detour
+# to a root buffer under the memory (0.30 pF, 0.5 ns late; top route 5, first run).
+lassign [box_um [dict get $memories u_coef_mem]] x1 y1 x2 y2
+set clock_x [expr {$x2 + 20.0}]
+place_north {clk rst_n} $clock_x
+place_north [port_names {scan_en test_mode scan_in* scan_out*}] [expr {$clock_x + 3 * $north_pitch}]
 
 # Centre the APB pins over the weight memory and the mark pins over the mark memory.
 set apb_pins [port_names {apb_clk apb_rst_n apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata* apb_pstrb* apb_prdata* apb_pready apb_pslverr}]
