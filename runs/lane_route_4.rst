@@ -123,3 +123,51 @@ The route stage now repairs the design again after the antenna repair at
 global route, routes the change incrementally and repairs antennas once more,
 all before detailed routing. The lane was routed again from its tree with
 that change (see Second run).
+
+Second run, stopped
+-------------------
+
+The lane was routed again with a fanout repair after the antenna repair at
+global route. The first run's trial sign-off (below) then showed that
+sign-off counts antenna diodes as capacitance and not as fanout, so the two
+misses were the flow's own. The second run was stopped before detailed
+routing, the route stage went back to the first run's script, and the first
+run's databases stand as lane route 4. The ECO stage now counts a driver's
+fanout without its diodes, as sign-off does.
+
+ECO stage
+---------
+
+The ECO stage (``make lane-eco``) now runs by default. It extracts the routed
+lane, scales the capacitance as sign-off does and passes the lane through
+unchanged when no slack, slew, load or fanout is missed. On lane route 4 it
+prints:
+
+.. code-block:: text
+
+   no ECO needed: 7_eco is 6_final unchanged
+   setup WNS 0.208 ns at slow, 2.272 ns at fast; hold WNS 0.201 ns at slow, 0.047 ns at fast
+   slew, capacitance, fanout misses: 0 0 0
+
+Its patch path was therefore not exercised on this lane. In lane route 3 that
+path stopped with DRT-1010 (a non-orthogonal wire) at the start of the
+incremental detailed route, on the router's own wires at the banks' Metal2
+pins in the column, and at an east port. A scan of lane route 4's routed
+database with odb's wire decoder found no segment whose two ends differ in
+both x and y. An incremental detailed route of the unchanged routed lane
+(global route started and ended incrementally, then ``detailed_route``, 3
+threads) passed the point where lane route 3 stopped and reached 60% of its
+first pass without DRT-1010, where its 15-minute time limit ended it. Whether
+a real patch now routes to the end is not shown, and stays a listed
+weakness.
+
+Trial sign-off
+--------------
+
+A whole sign-off run on the first run's databases, before the pending rows
+were updated, passed every check that it reached (equivalence, crossings,
+electrical, parasitics, routing, coverage, constraints, SDC, antenna, bench).
+Its slack and clocks checks failed only because nothing failed under the
+pending rows for the lane's setup, hold and clock slew, which were then
+removed. The run was stopped there, and the recorded run was started on the
+same databases.
