@@ -3,19 +3,19 @@ aw_lane,bench_cycles,10566
 aw_lane,bench_latency_cycles,847
 aw_lane,bench_latency_spread_cycles,0
 aw_lane,bench_pixels_per_cycle,16
-aw_lane,cell_area_um2,742855
-aw_lane,core_area_um2,1.87586e+06
-aw_lane,die_area_um2,1.89983e+06
-aw_lane,excepted_endpoints,304
+aw_lane,cell_area_um2,732446
+aw_lane,core_area_um2,1.87882e+06
+aw_lane,die_area_um2,1.90264e+06
+aw_lane,excepted_endpoints,320
 aw_lane,exceptions,8
-aw_lane,hold_slack_ns,-0.091413
+aw_lane,hold_slack_ns,0.047381
 aw_lane,max_delays_ns,40
 aw_lane,period_ns,8.33
-aw_lane,power_mw,23.5552
-aw_lane,setup_slack_ns,-0.017182
+aw_lane,power_mw,23.5035
+aw_lane,setup_slack_ns,0.268863
 aw_lane,synth_cells,39468
-aw_lane,timed_endpoints,21056
-aw_lane,wire_length_um,2.74447e+06
+aw_lane,timed_endpoints,21064
+aw_lane,wire_length_um,2.43188e+06
 aw_top,bench_cycles,10566
 aw_top,bench_latency_cycles,847
 aw_top,bench_latency_spread_cycles,0
