@@ -201,3 +201,33 @@ the workload run, and the IR drop 0.10%.
 .. code-block:: text
 
    SIGNOFF OPEN aw_lane (not signed off): 26 passed; open: slack, clocks; not applicable: frozen, rebuilt, levels, goals, faults, record
+
+Whole run on lane route 4
+-------------------------
+
+The command ran whole (4 jobs, ``--record``) on `Lane route 4
+<lane_route_4.rst>`__, from a snapshot of the commit that updated the pending
+list, and took 32 minutes while the top was being routed beside it. Every
+check passes, and the lane is signed off:
+
+.. code-block:: text
+
+   SIGNOFF PASS aw_lane: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+=============================  ==============================================
+Figure                         Value
+=============================  ==============================================
+Setup slack                    +0.269 ns
+Hold slack                     +0.047 ns
+Clock slew                     84 ps (limit 150 ps at typ)
+Clock skew, port skew          0.399 ns, 0.133 ns
+Clock latency                  2.112 ns
+Mutants                        28 of 30 (93.3%), control 100%
+Power, IR drop                 23.50 mW, 0.069% (0.83 mV)
+Die area                       1,902,640 um2 (limit 1,920,000 um2)
+Bench latency                  847 cycles, spread 0
+=============================  ==============================================
+
+The DRC ran the main deck only (the extra rules stay off, as the
+configuration says), with no marker, and LVS passed 10 of 10 items. The
+figures are in ``runs/signoff.csv``.
