@@ -406,6 +406,16 @@ finish in this pass.
      - 0 router violations, 0 antenna violations, 2 fanout misses
      - 59.5%, 1.33% hold buffers
      - `Lane route 4 <lane_route_4.rst>`__
+   * - Lane sign-off, whole run on lane route 4
+     - aw_lane
+     - whole sign-off, PASS (29 checks), DRC main deck 0 markers, LVS pass, mutants 28 of 30
+     - +0.269 ns
+     - 0 ns
+     - +0.047 ns
+     - not run
+     - 0 markers
+     - 732,446 um2 (59.5%)
+     - `Lane sign-off <lane_signoff.rst>`__
 The flat timing of both levels on the routed views is recorded in `Flat
 timing <flat_timing.rst>`__. ``runs/signoff.csv`` holds the figures of the
 levels' sign-off runs, written by ``signoff run --record``.
