@@ -416,6 +416,26 @@ finish in this pass.
      - 0 markers
      - 732,446 um2 (59.5%)
      - `Lane sign-off <lane_signoff.rst>`__
+   * - Top route 5, first run (clk over the coefficient memory)
+     - aw_top
+     - clock tree, routing, extraction, GDS on lane route 4's views
+     - +0.633 ns (flow, test ports held)
+     - 0 ns
+     - +0.061 ns slow, +0.049 ns fast
+     - 0
+     - 0 router violations, 0 antenna violations; latest register 5.174 ns
+     - 222,349 um2 (21.0%)
+     - `Top route 5 <top_route_5.rst>`__
+   * - Top route 5 (clk east of the coefficient memory)
+     - aw_top
+     - floorplan to GDS on lane route 4's views
+     - +0.643 ns (flow, test ports held)
+     - 0 ns
+     - +0.163 ns slow, +0.036 ns fast
+     - 0
+     - 0 router violations, 0 antenna violations
+     - 223,396 um2 (21.0%), 14,549 cells, 4.12% hold buffers
+     - `Top route 5 <top_route_5.rst>`__
 The flat timing of both levels on the routed views is recorded in `Flat
 timing <flat_timing.rst>`__. ``runs/signoff.csv`` holds the figures of the
 levels' sign-off runs, written by ``signoff run --record``.
