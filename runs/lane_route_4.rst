@@ -157,9 +157,29 @@ database with odb's wire decoder found no segment whose two ends differ in
 both x and y. An incremental detailed route of the unchanged routed lane
 (global route started and ended incrementally, then ``detailed_route``, 3
 threads) passed the point where lane route 3 stopped and reached 60% of its
-first pass without DRT-1010, where its 15-minute time limit ended it. Whether
-a real patch now routes to the end is not shown, and stays a listed
-weakness.
+first pass without DRT-1010, where its 15-minute time limit ended it.
+
+A forced patch then ran on a copy of the routed lane, with the stage's hold
+target raised to 0.12 ns so that it had work: it put 409 delay cells on the
+shortest hold paths and routed the touched nets incrementally. The detailed
+route stopped again with DRT-1010, on the router's wires at the south banks'
+pin edge (y = 140.62 um):
+
+.. code-block:: text
+
+   [ERROR DRT-1010] Unsupported non-orthogonal wire begin=(601.255, 140.62) end=(601.44, 141.12), layer Metal2 on net net175
+   [ERROR DRT-1010] Unsupported non-orthogonal wire begin=(847.2, 140.62) end=(847.68, 154.14), layer Metal2 on net net263
+
+The banks' Metal2 signal pins do not share one offset from the 0.48 um track
+grid. Their 2,752 pin shapes fall on 164 different offsets, so no placement of
+a bank puts them all on tracks. A second forced patch dropped the wires of
+every net on a bank pin or a port (1,692 nets) and reconnected one pin of
+each, so that the incremental global route would take them again. The
+detailed route then ran without DRT-1010 but ended its first pass with
+348,868 violations, as in lane route 3, because those nets got no new global
+routes. The patch path of the ECO stage therefore still fails whenever the
+lane needs a patch. Lane route 4 needs none, and a patch would be made at the
+route stage instead, by a new route from the tree.
 
 Trial sign-off
 --------------
