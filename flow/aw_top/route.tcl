@@ -100,9 +100,12 @@ if {$overflow > 0} {
 # at the typical corner than at the slow one, only those two corners are loaded here, and routed
 # wires come out longer than these estimates: the top's first routed sign-off run found 5 memory
 # data pins over the slow limit with no margin, and a later one an address pin at 0.610 ns against
-# 0.595 ns with 25%. The first run also found the fit's y multiplier 0.352 ns short of setup.
+# 0.595 ns with 25%. Top route 5, at 40% and 10%, still left a coefficient memory address pin at
+# 0.609 ns and a mark memory output at 66.4 fF against 64 fF, each on a two-pin net along the
+# crowded band under the memories, so both margins are now wider. The first run also found the
+# fit's y multiplier 0.352 ns short of setup.
 global_route -start_incremental
-repair_design -slew_margin 40 -cap_margin 10
+repair_design -slew_margin 55 -cap_margin 35
 repair_timing -setup -setup_margin 0.2 -verbose
 repair_timing -hold -hold_margin 0.1 -verbose
 detailed_placement
