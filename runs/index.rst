@@ -436,6 +436,16 @@ finish in this pass.
      - 0 router violations, 0 antenna violations
      - 223,396 um2 (21.0%), 14,549 cells, 4.12% hold buffers
      - `Top route 5 <top_route_5.rst>`__
+   * - Top route 5, third run (repair margins 55% and 35%)
+     - aw_top
+     - routing, extraction, GDS on lane route 4's views
+     - +0.589 ns (flow, test ports held)
+     - 0 ns
+     - +0.160 ns slow, +0.036 ns fast
+     - 0
+     - 0 router violations, 0 antenna violations; one memory output at 70 fF against 64 fF
+     - 225,220 um2 (21.1%), 14,663 cells
+     - `Top route 5 <top_route_5.rst>`__
 The flat timing of both levels on the routed views is recorded in `Flat
 timing <flat_timing.rst>`__. ``runs/signoff.csv`` holds the figures of the
 levels' sign-off runs, written by ``signoff run --record``.

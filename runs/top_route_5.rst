@@ -81,7 +81,68 @@ Lanes' registers, by the views  3.685  4.171  4.650
 ==============================  =====  =====  =====
 
 The lane pins now come in 0.11 ns before the tree stage's aim of 2.667 ns,
-where the first run's came 0.42 ns after it. The floorplan check passes every
-item but the top's utilization (21.0% against the plan's 30%, listed in
-``signoff/pending``), and the feed points of the top's IR analysis
-(``scripts/power_sources.py --check``) match the routed grid.
+where the first run's came 0.42 ns after it.
+
+A whole sign-off run on this database passed every check that it reached
+before it was stopped (lock, structure, crossings, antenna, equivalence,
+placement, parasitics, slack, corners, grid, exceptions, bench, SDC, power,
+routing, coverage, macros, gate simulation, RTL, IR drop) but for the
+electrical check, which found two memory pins over their limits at slow in
+both modes:
+
+.. code-block:: text
+
+   fail slew/func/slow_1p08V_125C: 1 pins over; worst u_coef_mem.u_macro/A_ADDR[1] 0.6086 ns (at most 0.5952)
+   fail capacitance/func/slow_1p08V_125C: 1 pins over; worst u_mark_mem.u_macro/A_DOUT[23] 66.35 fF (at most 64)
+
+Each is a two-pin net along the crowded band under the memories: the address
+pin is driven by a ``sg13g2_buf_2`` at the memory's west corner, and the
+output drives its read-data register 550 um away. The flow's own electrical
+report on its scaled extraction lists the same two pins, so it predicts the
+sign-off check.
+
+Third run
+---------
+
+The route stage's repair at global route now takes slew and capacitance
+margins of 55% and 35% (40% and 10% before). The top was routed again from
+its tree:
+
+.. code-block:: text
+
+   setup at slow, test ports held: WNS 0.589 ns, TNS 0.000 ns
+   hold at slow, test ports held: WNS 0.160 ns, TNS 0.000 ns
+   hold at fast, test ports held: WNS 0.036 ns, TNS 0.000 ns
+   own cells: 14663, 225220 um2 without fill; memories 249079 um2
+   utilization outside the lanes: 21.1% of 2246615 um2
+   router violations: 0
+   antenna violations: 0 nets
+
+Clock arrivals at the slow corner, midpoint, on the extracted wires:
+
+==============================  =====  =====  =====
+Pins                            Min    Mean   Max
+==============================  =====  =====  =====
+Top registers (1,243)           4.300  4.476  4.595
+Top port registers (200)        4.300  4.389  4.540
+Memory clock pins (3)           4.058  4.087  4.134
+Lane clock pins (4)             2.506  2.557  2.609
+Lanes' registers, by the views  3.696  4.169  4.643
+==============================  =====  =====  =====
+
+The address pin is now within its limit, but the flow's report finds the
+mark memory's next output over its load limit:
+
+.. code-block:: text
+
+   u_mark_mem.u_macro/A_DOUT[24]           0.06    0.07   -0.01 (VIOLATED)
+
+The global-route estimate of these nets is far below the extraction, so a
+margin on the estimate does not reach them. A fix needs a buffer at the
+memory's output or the register placed beside the memory, either by a new
+placement or by an ECO, whose patch path fails on this kit's memory pins
+(see `Lane route 4 <lane_route_4.rst>`__). The miss is listed in
+``signoff/pending``. The floorplan check passes every item but the top's
+utilization (21.1% against the plan's 30%, also listed), and the feed points
+of the top's IR analysis (``scripts/power_sources.py --check``) match the
+routed grid.
