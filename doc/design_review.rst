@@ -361,7 +361,9 @@ Findings
        each pin edge facing one logic region between them. See the plan's
        Floorplan section.
      - Lane placement 4 and its tree, judged on placement wires and global
-       routes by flow/aw_lane/judge.tcl (run record *Lane route 4*)
+       routes by flow/aw_lane/judge.tcl (run record *Lane route 4*), and the
+       lane's whole sign-off run on lane route 4, which passes setup, hold
+       and clock slew (84 ps)
    * - 28
      - The die is 3.46:1 against about 4:1
      - serious
@@ -377,8 +379,12 @@ Findings
      - Its incremental detailed route stops with DRT-1010 on non-orthogonal
        kept wires where the router's own wires meet the banks' Metal2 pins off
        the track grid, and at an east port.
-     - See run record *Lane route 4*, section ECO stage.
-     - ``make lane-eco`` on the routed lane
+     - The stage runs by default and passes a clean lane through. Its patch
+       path still stops with DRT-1010, because the banks' 2,752 Metal2 pin
+       shapes lie on 164 different offsets from the track grid, so no bank
+       placement puts them all on tracks. Open.
+     - ``make lane-eco`` on lane route 4 (nothing to mend) and two forced
+       patches on a copy of it (run record *Lane route 4*, section ECO stage)
    * - 30
      - Hold misses at the fast corner
      - moderate
@@ -388,7 +394,8 @@ Findings
      - The chains are stitched by location in one logic region, and hold is
        repaired at global route with a margin of 0.1 ns, which covers the
        fast corner's scaled wires.
-     - The lane's whole sign-off run (hold at fast and slow, both modes)
+     - The lane's whole sign-off run on lane route 4: hold +0.047 ns at
+       fast, setup +0.269 ns, both modes (run record *Lane sign-off*)
    * - 31
      - The design's own bench is below the mutant bars at a release
      - serious
@@ -396,8 +403,10 @@ Findings
        the top and 27 of 30 in the lane, so the top's release run fails.
      - Port-visible checks and a directed case for each survivor's function
        in the top-level testbench.
-     - Mutant runs of the own bench at both levels, with two seeds (run
-       record *Mutants at release*)
+     - Mutant runs of the own bench at both levels, with the default draw
+       and seed 7 (run record *Mutants at release*): the lane 27 of 30 at
+       both, the top 28 of 30 at seed 7 and 25 of 30 at the default draw,
+       whose five survivors change no port. Open at the top.
    * - 32
      - Utilization of the top and cell count stay below the plan
      - minor
