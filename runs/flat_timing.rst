@@ -63,7 +63,8 @@ Setup WNS                                   +23.035 ns          +26.828 ns
 Hold WNS                                    +0.048 ns           +0.021 ns
 Least hop hold (lane 3 to the top)          +0.594 ns           +0.350 ns
 Latest clock insertion                      5.342 ns            2.536 ns
-Latest by level, slow                       top 5.234 ns, lanes 5.248 to 5.342 ns
+Latest at the top, slow                     5.234 ns
+Latest in the lanes, slow                   5.248 to 5.342 ns
 ==========================================  ==================  ==================
 
 The top's own latest register, at 5.234 ns, also misses 5.1 ns once derated,
@@ -84,7 +85,8 @@ Setup WNS                                   +0.136 ns           +2.818 ns
 Hold WNS                                    +0.033 ns           -0.045 ns (12)
 Least hop hold (lane 3 to the top)          +0.765 ns           +0.306 ns
 Latest clock insertion                      4.973 ns            2.262 ns
-Latest by level, slow                       top 4.934 ns, lanes 4.883 to 4.973 ns
+Latest at the top, slow                     4.934 ns
+Latest in the lanes, slow                   4.883 to 4.973 ns
 Port-register arrivals, offset and spread   0.120, 0.203 ns     0.042, 0.068 ns
 ==========================================  ==================  ==================
 
@@ -116,7 +118,8 @@ Setup WNS                                   -0.178 ns (48)      +2.709 ns
 Hold WNS                                    -0.008 ns (4)       -0.148 ns (168)
 Least hop hold (lane 3 to the top)          +0.620 ns           +0.313 ns
 Latest clock insertion                      4.931 ns            2.341 ns
-Latest by level, slow                       top 4.931 ns, lanes 4.842 to 4.930 ns
+Latest at the top, slow                     4.931 ns
+Latest in the lanes, slow                   4.842 to 4.930 ns
 Port-register arrivals, offset and spread   0.159, 0.263 ns     0.061, 0.099 ns
 ==========================================  ==================  ==================
 
@@ -129,8 +132,8 @@ Port-register arrivals, offset and spread   0.159, 0.263 ns     0.061, 0.099 ns
    MISS shift-fast: hold WNS -0.148 ns, 160 endpoints
    FLAT TIMING FAIL
 
-Final routes
-------------
+Top route 4 on lane route 3
+---------------------------
 
 ``make flat-timing`` on `Top route 4 <top_route_4.rst>`__ and `Lane route 3
 <lane_route_3.rst>`__, in both modes at both corners. Insertion, port
@@ -145,7 +148,8 @@ Setup WNS                                   -0.017 ns (4)       +2.779 ns
 Hold WNS                                    -0.022 ns (4)       -0.083 ns (48)
 Least hop hold (lane 3 to the top)          +0.672 ns           +0.283 ns
 Latest clock insertion                      4.961 ns            2.276 ns
-Latest by level, slow                       top 4.892 ns, lanes 4.843 to 4.961 ns
+Latest at the top, slow                     4.892 ns
+Latest in the lanes, slow                   4.843 to 4.961 ns
 Port-register arrivals, offset and spread   0.177, 0.262 ns     0.065, 0.096 ns
 ==========================================  ==================  ==================
 
@@ -162,3 +166,77 @@ The shift sessions match func, because sign-off's shift constraints hold the
 same clock tree. Hold inside a lane reads slightly better flat (-0.083 ns at
 fast) than in the lane's own sign-off run (-0.091 ns). The cause of the
 difference was not traced.
+
+Top route 5 on lane route 4
+---------------------------
+
+``make flat-timing`` ran on the third run of `Top route 5 <top_route_5.rst>`__
+and on `Lane route 4 <lane_route_4.rst>`__, in both modes at both corners. It
+read the top's final netlist and the lane's netlist after its ECO stage, which
+passed lane route 4 through unchanged. Each level's extraction was scaled by
+1.12 at slow and 0.88 at fast, as sign-off scales it, and every net was
+annotated:
+
+.. code-block:: text
+
+   flat timing: 0 unannotated and 0 partially annotated nets, 1711 outputs without load
+
+Setup, hold, insertion, the port registers and every hop between the levels
+meet their limits, and the run passes. This is the first flat run without a
+miss.
+
+==========================================  ==================  ==================
+Figure                                      func, slow          func, fast
+==========================================  ==================  ==================
+Setup WNS                                   +0.688 ns           +2.888 ns
+Hold WNS                                    +0.160 ns           +0.036 ns
+Least hop hold (lane 3 to the top)          +0.704 ns           +0.264 ns
+Hop hold, lane 1 to lane 2 (raster in)      +2.345 ns           +0.903 ns
+Latest clock insertion                      4.906 ns            2.175 ns
+Latest at the top                           4.825 ns            2.079 ns
+Latest in the lanes                         4.793 to 4.906 ns   2.125 to 2.175 ns
+Port-register arrivals, offset and spread   0.151, 0.240 ns     0.067, 0.108 ns
+==========================================  ==================  ==================
+
+.. code-block:: text
+
+   Setup and hold (ns)
+   session       setup WNS        TNS  failing   hold WNS        TNS  failing
+   func-slow         0.688      0.000        0      0.160      0.000        0
+   func-fast         2.888      0.000        0      0.036      0.000        0
+   shift-slow       20.585      0.000        0      0.160      0.000        0
+   shift-fast       26.001      0.000        0      0.036      0.000        0
+
+   Clock arrival at the port registers (ns), midway between early and late, within 0.3 of their mean and 0.8 apart
+   session      clock      pins     mean  earliest   latest   offset   spread
+   func-slow    clk         200    4.389     4.300    4.540    0.151    0.240
+   func-fast    clk         200    1.898     1.858    1.966    0.067    0.108
+
+   FLAT TIMING PASS
+
+The worst setup path runs from the ``rin_valid`` port to the ingress unit's
+row counter (``u_ingress.rows_left[7]``), and the worst hold path at fast ends
+at a register of the top that takes the weight memory's read data
+(``weight_read_q[1]``), so both lie in the top. The least hold slack inside a
+lane is +0.054 ns at fast, on the scan input of
+``u_row_coef.g_axis[1].u_axis.b0_value[67]`` in each of the four instances.
+The shift sessions give the same hold, hop and insertion figures as func. The
+port registers' midpoint arrivals at slow are those that top route 5's third
+run reports from its own extraction.
+
+Against the routes before, the insertion has come down and the least hop
+margin at fast is slightly smaller:
+
+==========================================  ===========================  ===========================
+Figure, func                                Top route 4 on lane route 3  Top route 5 on lane route 4
+==========================================  ===========================  ===========================
+Setup WNS, slow                             -0.017 ns (4)                +0.688 ns
+Hold WNS, fast                              -0.083 ns (48)               +0.036 ns
+Least hop hold, fast (lane 3 to the top)    +0.283 ns                    +0.264 ns
+Latest clock insertion, slow                4.961 ns                     4.906 ns
+Port-register spread, slow                  0.262 ns                     0.240 ns
+==========================================  ===========================  ===========================
+
+``make hold-check`` then ran on the same databases and gives hold buffers of
+1.34% of the lane's cell area and 6.45% of the top's, against the limit of
+10%.
