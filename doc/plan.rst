@@ -571,11 +571,11 @@ cross the corridor on different layers.
 =========================  ==================================================  ==========  ======
 Segment                    Route                                               Pin layer   Cycles
 =========================  ==================================================  ==========  ======
-Raster-in port register    rin pins on the west edge (y = 1,559.88 to          Metal3      1
-                           1,670.76 um) to the register in the north-west
+Raster-in port register    rin pins on the west edge (y = 1,546.02 down to     Metal3      1
+                           1,435.14 um) to the register in the north-west
                            corner
 West margin                port register down the 40 um margin to lane 0's     Metal3      (same)
-                           w_rin pins (y = 857.96 to 967.36 um in the die)
+                           w_rin pins (y = 565.32 to 674.52 um in the die)
 Lane k ingress station     w_rin pins to the station at the west edge, then    Metal3      1
                            along the corridor to the e_rin pins
 Channel, raster in         e_rin to the next lane's w_rin, straight across     Metal3      (same)
@@ -587,13 +587,37 @@ Channel, warped out        e_wout to the next lane's w_wout, straight across   M
 East margin                lane 3's e_wout up the 40 um margin to the port     Metal5      (same)
                            register in the north-east corner
 Warped-out port register   register to the wout pins on the east edge          Metal3      1
-                           (y = 1,561.56 to 1,670.76 um)
+                           (y = 1,546.02 down to 1,436.82 um)
 =========================  ==================================================  ==========  ======
 
 Raster in therefore takes 1 + (k + 1) cycles to reach lane k's station, and
 warped out 4 - k + 1 cycles from lane k's station to the pins, five station
 cycles in all for every lane. The corridor's repeaters are placed by the
 flow's repair of the lane's own nets. The channel wires need none.
+
+The corridor's pins stand from y = 561.54 to 670.74 um in the lane. The lanes
+stand on the core's south edge (y = 3.78 um) at x = 40, 1,624, 3,208 and
+4,792 um, so the pins lie at y = 565.32 to 674.52 um in the die.
+
+``make bus-plan`` traces both buses through the routed top and lane and writes
+the table below, one row for each stretch between registers, pins and lane
+ports. It gives the station at the end of each stretch, the feedthrough ports
+and their layer, the repeaters and other cells, the routed wire by layer, the
+register stages, and each hop's setup and hold slack from flat timing. The
+table is that of top route 5 (third run) on lane route 4, with the slack of
+the flat timing run on those routes. The script also checks that every lane
+passes the same number of register stages. It counts 2 + 5, 3 + 4, 4 + 3 and
+5 + 2 stages for lanes 0 to 3, from the raster-in pins to the ingress station
+and from the egress station to the warped-out pins.
+
+.. csv-table:: Bus plan, top route 5 (third run) on lane route 4
+   :file: bus_plan.csv
+   :header-rows: 1
+
+The testbench measures a latency of 847 cycles from raster in to warped out,
+with a spread of 0 cycles between the lanes, in the lane's whole sign-off run
+on lane route 4 (run record *Lane sign-off*, section Whole run on lane
+route 4).
 
 Clocking
 --------
@@ -628,23 +652,25 @@ by the lane's timing view, because the latest registers lie about 0.19 ns
 after their mean and the derate adds 5%.
 
 The routed trees give these arrivals after the clk port at the slow corner
-(the *Top route 4* run record, midpoint arrivals, and *Flat timing*, late and
-derated):
+(the *Top route 5* run record, third run, midpoint arrivals, and the *Flat
+timing* record, top route 5 on lane route 4, late and derated):
 
 ===============================  =========================  =======================
 Pins                             Arrival, min / mean / max  Off their mean, at most
 ===============================  =========================  =======================
-Lane clk pins, at the top        2.011 / 2.065 / 2.124 ns
-Lane registers, by the views     3.518 / 4.108 / 4.702 ns
-Top flops                        4.316 / 4.539 / 4.659 ns   0.223 ns
-Top port registers               4.368 / 4.453 / 4.630 ns   0.177 ns
-Top memories                     4.103 / 4.156 / 4.219 ns
-Latest register, flat timing     4.961 ns
+Lane clk pins, at the top        2.506 / 2.557 / 2.609 ns
+Lane registers, by the views     3.696 / 4.169 / 4.643 ns
+Top flops                        4.300 / 4.476 / 4.595 ns   0.176 ns
+Top port registers               4.300 / 4.389 / 4.540 ns   0.151 ns
+Top memories                     4.058 / 4.087 / 4.134 ns
+Latest register, flat timing     4.906 ns
 ===============================  =========================  =======================
 
-Every flop and memory clock pin is within the limit of 5.1 ns. The lane
-registers spread wider than the top's, because the lane tree is not padded
-and its own spread adds to the trunk's.
+Every flop and memory clock pin is within the limit of 5.1 ns. The flat
+timing run finds the same port-register arrivals, 0.240 ns apart, against the
+specification's spread of 0.8 ns. The lane registers spread wider than the
+top's, because the lane tree is not padded and its own spread adds to the
+trunk's.
 
 The memory clock pins are taken early to gain read margin. In the lane each
 bank hangs on a branch of its own, tapped from the free-running tree beside a
