@@ -1,0 +1,32 @@
+Release runs
+============
+
+``signoff run --release`` holds a level to the release bars: every check
+runs, nothing may stand open in the pending list, and the mutant check counts
+the design's own testbench alone. Each level was run from a snapshot of the
+commit named below, on the same databases as its whole run.
+
+Lane
+----
+
+The lane's release run on `Lane route 4 <lane_route_4.rst>`__ (3 jobs, 41
+minutes, at the commit that recorded the lane's whole run in
+``runs/signoff.csv``) passes every check:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 2453 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS aw_lane: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The own bench catches 27 of 30 mutants. The two survivors that the command
+names are ``u_lane_seq.start`` held at 0 in the logic of
+``u_lane_seq.egress_start`` and a coefficient index compare held at 1 in
+``u_row_coef.received``, both discussed in `Mutants by the design's own bench
+<mutants_release.rst>`__.
+
+An earlier release run of the lane, from a snapshot taken before the whole
+run's figures were committed, compared its figures with those of lane route 3
+and failed only its record check (setup slack +0.269 ns against a recorded
+-0.017 ns, and the wire length and excepted endpoints). Every other check
+passed there too.
