@@ -9,33 +9,41 @@ mark port, APB port, scan ports and supplies. The signals and registers are
 specified in the *Madura-AW interface*, and the floorplan, clocking and
 budgets in the *Madura-AW alignment warper: design plan*.
 
-The figures in these notes come from the last routed pair of layouts, top
-route 4 on lane route 3, and each names the run record that holds it. On
-those layouts the block is 5,800.00 x 1,678.32 um.
+The figures in these notes come from the last routed pair of layouts, the
+third run of top route 5 on lane route 4, from the lane's whole sign-off run
+and from the flat timing run on those layouts. Each names the run record that
+holds it. The block is 6,376.00 x 1,553.58 um (4.10:1), and each lane
+1,544.00 x 1,232.28 um (*Top route 5*, *Lane route 4*).
 
 Outline and pins
 ----------------
 
 The block's abstract blocks every layer from Metal1 to TopMetal2 over its
 outline, so chip routing must go around it. Its signal pins are on three
-edges. The south edge has none. The positions below are those of the top's
-abstract, written from top route 4.
+edges. The south edge has none. The positions below were read from the
+top's routed database of top route 5 (third run), from which its abstract is
+written.
 
 ==============  =====  =========  ================================================
 Interface       Edge   Layer      Position
 ==============  =====  =========  ================================================
-Raster in       west   Metal3     y = 1,559.88 to 1,670.76 um, one pin every
+Raster in       west   Metal3     y = 1,435.14 to 1,546.02 um, one pin every
                                   1.68 um, rin_valid lowest
-Warped out      east   Metal3     y = 1,561.56 to 1,670.76 um, one pin every
+Warped out      east   Metal3     y = 1,436.82 to 1,546.02 um, one pin every
                                   1.68 um, wout_valid lowest
-clk, rst_n      north  TopMetal1  centre of the edge
-Test            north  TopMetal1  east of clk and rst_n
-APB             north  TopMetal1  centred over x = 2,081.76 to 2,498.40 um
-Mark in         north  TopMetal1  centred over x = 1,655.52 to 2,072.16 um
+clk, rst_n      north  TopMetal1  x = 3,601.58 and 3,606.14 um, about 20 um
+                                  east of the coefficient memory
+Test            north  TopMetal1  east of clk and rst_n, x = 3,615.26 to
+                                  3,720.14 um
+APB             north  TopMetal1  centred over x = 2,369.76 to 2,786.40 um
+Mark in         north  TopMetal1  centred over x = 1,943.52 to 2,360.16 um
 Supplies        area   TopMetal2  horizontal straps across the whole width
 ==============  =====  =========  ================================================
 
-North pins stand on alternate TopMetal1 tracks, 4.56 um apart.
+North pins stand on alternate TopMetal1 tracks, 4.56 um apart. The clk pin
+is kept off the coefficient memory, which spans x = 2,796.00 to 3,580.48 um,
+because TopMetal1 over a memory is broken by the grid's via stacks and the
+clock net would have to run round it.
 
 Clocks
 ------
@@ -50,21 +58,23 @@ its port budgets assume it. You must therefore clock the registers on the
 other side of the stream and mark ports at about 5 ns after the ``clk`` pin at
 the slow corner. The arrivals after the ``clk`` pin at the slow corner are:
 
-=====================================  ==========================  ======================
+=====================================  ==========================  ==========================
 Pins                                   Arrival                     Run record
-=====================================  ==========================  ======================
-Top port registers, midpoint           4.368 to 4.630 ns,          Top route 4
-                                       mean 4.453 ns
-Port registers, spread and             0.262 ns apart, within      Flat timing, final
-offset from their mean                 0.177 ns of the mean        routes
-Latest flop or memory clock pin,       4.961 ns                    Flat timing, final
-late and derated                                                   routes
-=====================================  ==========================  ======================
+=====================================  ==========================  ==========================
+Lane clk pins, midpoint                2.506 to 2.609 ns           Top route 5, third run
+Top port registers, midpoint           4.300 to 4.540 ns,          Top route 5, third run
+                                       mean 4.389 ns
+Port registers, spread and             0.240 ns apart, within      Flat timing, top route 5
+offset from their mean                 0.151 ns of the mean        on lane route 4
+Latest flop or memory clock pin,       4.906 ns                    Flat timing, top route 5
+late and derated                                                   on lane route 4
+=====================================  ==========================  ==========================
 
-At the fast corner the port registers are 0.096 ns apart, within 0.065 ns of
-their mean, and the latest clock pin is reached at 2.276 ns (*Flat timing*,
-final routes). The specification allows 5.1 ns of insertion and 0.8 ns of
-spread.
+At the fast corner the port registers are 0.108 ns apart, within 0.067 ns of
+their mean, and the latest clock pin is reached at 2.175 ns (*Flat timing*,
+top route 5 on lane route 4). Inside the lane, its whole sign-off run on lane
+route 4 reports a clock latency of 2.112 ns (*Lane sign-off*). The
+specification allows 5.1 ns of insertion and 0.8 ns of spread.
 
 Resets
 ------
@@ -131,16 +141,16 @@ k = 0 or 1), chains 8 and 9 are the top's ``clk`` chains and chain 10 its
 ``apb_clk`` chain. To shift, set ``scan_en`` and ``test_mode`` to 1, hold
 both resets high and run both clocks at 40 ns.
 
-==========================  ====================  ==========================
-Chains                      Flops                 Run record
-==========================  ====================  ==========================
-Each lane, chains 0 and 1   2,456 and 2,457       Lane placement 3
-Top, chains 8, 9 and 10     621, 622 and 96       Top placement
-==========================  ====================  ==========================
+==========================  ====================
+Chains                      Flops
+==========================  ====================
+Each lane, chains 0 and 1   2,456 and 2,457
+Top, chains 8, 9 and 10     621, 622 and 96
+==========================  ====================
 
-The lengths were logged when each level's chains were stitched in those runs
-and were not logged again on the final routes. ``make scan-sim`` shifts
-through all 11 chains of the routed netlists.
+``make scan-sim`` read these lengths from the routed netlists of lane route 4
+and top route 5 (third run) and shifted through all 11 chains of the whole
+block with no mismatch.
 
 Power
 -----
@@ -165,13 +175,11 @@ Top    TopMetal2  the block's supply pins, joined to each lane's TopMetal1
 
 The specification allows a static IR drop of 3% on each rail, shared as
 1.5% in the lanes and 1.5% in the top because their drops add. The lane drops
-0.10% in its whole sign-off run on lane route 3 (*Lane sign-off*). The top's
-IR-drop check passes in its whole run on top route 4 (*Top sign-off*), whose
-record keeps no figure. That check fed the top along the whole length of its
-TopMetal2 straps, because the top's sign-off configuration then named no feed
-points. It now feeds each strap every 200 um, as the design plan (section
-Power) describes, and the drop has not yet been measured that way. If your
-grid feeds the straps at other points, check the drop again with those points.
+0.069% (0.83 mV) in its whole sign-off run on lane route 4 (*Lane sign-off*).
+The top's drop comes from its whole sign-off run on top route 5, which feeds
+each TopMetal2 strap at points every 200 um as the design plan (section Power)
+describes, and is recorded in the *Top sign-off* run record. If your grid
+feeds the straps at other points, check the drop again with those points.
 
 Keep-outs and layers
 --------------------
@@ -258,22 +266,30 @@ inputs.
 Not closed yet
 --------------
 
-The block is not signed off. The open items are listed in the project's
-pending list, and these affect integration:
+The lane is signed off, with every check passing in its whole run on lane
+route 4 (*Lane sign-off*), and flat timing across the top and its four lanes
+passes (*Flat timing*, top route 5 on lane route 4). The block as a whole is
+not signed off. The top's whole sign-off run on top route 5 is recorded in
+the *Top sign-off* run record. The open items are listed in the project's
+pending list:
 
-- The lane misses setup by 0.017 ns at the slow corner on one endpoint and
-  hold by 0.091 ns at the fast corner on 15 endpoints, mostly scan hops, and
-  19 clock pins behind the row-coefficient unit's clock gates reach 334 ps of
-  slew at the typical corner against 150 ps (*Lane sign-off*, whole run on
-  lane route 3).
-- Flat timing across the top and its four lanes misses setup by 0.017 ns at
-  slow on 4 endpoints and hold by 0.083 ns at fast on 48 endpoints, all
-  inside the lanes. Every hop between the levels holds, the least by
-  0.283 ns from lane 3 into the top at fast (*Flat timing*, final routes).
-- The top's LVS passes 12 of 13 items. The inside of ``aw_lane`` and the
-  levels check stay open until a whole sign-off run of the lane passes
-  (*Top sign-off*).
-- The kit's extra DRC rules were left out of both levels' sign-off. The main
-  deck found no marker on either level (*Lane sign-off*, *Top sign-off*).
-- The top's IR drop was checked with its straps fed along their whole
-  length, as the Power section says.
+- The mark memory's read-data output ``A_DOUT[24]`` drives about 70 fF
+  against its limit of 64 fF at the slow corner (*Top route 5*, third run).
+  It is a two-pin net to its read-data register, along the crowded band under
+  the memories.
+- The top fills 21.1% of its area outside the lanes after routing, against
+  the specification's starting utilization of 52% (*Top route 5*, third run).
+  The strip's height is set by the coefficient memory, as the design plan
+  (section Floorplan) explains.
+- The block has 4 x 31,697 + 8,394 = 135,182 cells without buffers, against
+  the specification's figure of about 81,000, at the only lane width
+  (``LANE_COLUMNS`` = 4) that gives 16 pixels a cycle (design plan, section
+  Sizes and cell counts).
+- The design's own testbench catches 25 of 30 mutants at the top with the
+  mutant check's default draw, one short of the bar of 26, so a release of
+  the top fails its mutant check (*Mutants by the design's own bench*).
+- The patch path of the lane's ECO stage stops with DRT-1010 (a non-orthogonal
+  wire) at the south banks' Metal2 pin edge (*Lane route 4*, section ECO
+  stage). Lane route 4 needs no patch, so the stage passes it through
+  unchanged. A later change to the lane is made by routing it again from its
+  clock tree.
