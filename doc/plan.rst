@@ -754,11 +754,11 @@ Hold on the hops between lanes is checked flat, with OCV on the trunk
 branches and lane trees that the two lanes don't share. Lanes 1 and 2 share
 only the root, so their hop has the least margin.
 
-After routing the trunk reaches the four lane clk pins at 2.346 to 2.442 ns at
-slow, within 0.096 ns of each other, and each lane adds its own 2.274 to
-2.910 ns. The top's port registers have their mean at 4.709 ns. The flat
-timing script has run only on placement estimates, so S and C are not yet
-confirmed on the routed views.
+After routing the trunk reaches the four lane clk pins at 2.506 to 2.609 ns at
+slow, within 0.104 ns of each other, and the top's port registers have their
+mean at 4.389 ns (top route 5, third run). Flat timing on the extracted views
+of top route 5 and lane route 4 holds every hop, the least by 0.264 ns at
+fast from lane 3 into the top (*Flat timing*).
 
 The rst_n paths are timed by a maximum-delay exception of one period. Its
 input delay of 3.3 ns is counted from the propagated clock at the port, while
@@ -814,6 +814,6 @@ fails when a point is off its wire or the table no longer matches the grid.
 
 Both routed grids pass the flow's connection check, with every supply pin on
 its net and both nets connected, and the lane's grid passes sign-off's grid
-check. Static IR drop is not yet measured. In the lane's sign-off run the
-power and IR-drop checks did not build, and the top's sign-off run had not
-finished in this pass.
+check. The lane's static IR drop is 0.069% (0.83 mV) in its whole sign-off
+run on lane route 4, against its share of 1.5%. The top's figure, with the
+feed points above, is in the *Top sign-off* run record.
