@@ -60,10 +60,13 @@ stitch_chain {scan_in[9]} {scan_out[9]} [strip_loop [lrange $core_flops $half en
 stitch_chain {scan_in[10]} {scan_out[10]} [strip_loop $apb_flops west]
 check_constrained
 
-# buffer the ports and repair slew, load and fanout
+# Buffer the ports and repair slew, load and fanout. The load takes a margin of 40%, because the
+# memories' outputs allow 64 fF and their nets to the read-data registers run along the crowded
+# band under the memories, where the routed wires came out far longer than any estimate (top route
+# 5: a mark memory output at 70 fF after a 35% margin at global route).
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
-repair_design
+repair_design -cap_margin 40
 
 # legalize and check
 detailed_placement
