@@ -446,6 +446,16 @@ finish in this pass.
      - 0 router violations, 0 antenna violations; one memory output at 70 fF against 64 fF
      - 225,220 um2 (21.1%), 14,663 cells
      - `Top route 5 <top_route_5.rst>`__
+   * - Top route 6 (load margin 40% at placement)
+     - aw_top
+     - placement to GDS on lane route 4's views
+     - +0.581 ns (flow, test ports held)
+     - 0 ns
+     - +0.166 ns slow, +0.036 ns fast
+     - 0
+     - 0 router violations, 0 antenna violations
+     - 225,016 um2 (21.1%), 14,655 cells, 4.12% hold buffers
+     - `Top route 6 <top_route_6.rst>`__
 The flat timing of both levels on the routed views is recorded in `Flat
 timing <flat_timing.rst>`__. ``runs/signoff.csv`` holds the figures of the
 levels' sign-off runs, written by ``signoff run --record``.
