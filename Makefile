@@ -201,20 +201,33 @@ include flow/handoff.mk
 # Release sign-off
 #
 # Rebuilds both levels to GDS and views, runs the sign-off command on the lane
-# and then on the top (whose levels check reads the lane's report), and then
-# the project's own checks. Each step runs even when an earlier one fails, and
-# the target fails if any of them did.
+# beside the top's build, and then on the top (whose levels check reads the
+# lane's report under build/signoff) beside the project's own checks. Each
+# step runs even when an earlier one fails, and the target fails if any of
+# them did. SIGNOFF_ARGS passes options such as --record to both runs, and
+# SIGNOFF_JOBS sets their jobs: the lane's run shares the machine with the
+# top's build.
+
+SIGNOFF_JOBS ?= $(NUM_CORES)
+SIGNOFF_ARGS ?=
 
 .PHONY: signoff
 signoff:
-	status=0; \
-	$(MAKE) --no-print-directory lane top || status=1; \
-	signoff run signoff/aw_lane.toml -j $(NUM_CORES) --out build/signoff/aw_lane || status=1; \
+	status=0; mkdir -p build/signoff; \
+	$(MAKE) --no-print-directory lane || status=1; \
+	signoff run signoff/aw_lane.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/aw_lane \
+	  > build/signoff/aw_lane.log 2>&1 & lane=$$!; \
+	$(MAKE) --no-print-directory top || status=1; \
+	wait $$lane || status=1; \
+	tail -40 build/signoff/aw_lane.log; \
 	$(PYTHON) scripts/power_sources.py --check build/aw_top/6_final.odb || status=1; \
-	signoff run signoff/aw_top.toml -j $(NUM_CORES) --out build/signoff/aw_top || status=1; \
+	signoff run signoff/aw_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/aw_top \
+	  > build/signoff/aw_top.log 2>&1 & top=$$!; \
 	for check in xsim scan-sim hold-check flat-timing; do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	$(PYTHON) scripts/check_floorplan.py lane $(LANE_BUILD)/7_eco.odb || status=1; \
 	$(PYTHON) scripts/check_floorplan.py top build/aw_top/6_final.odb || status=1; \
+	wait $$top || status=1; \
+	tail -40 build/signoff/aw_top.log; \
 	exit $$status
