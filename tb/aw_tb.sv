@@ -377,6 +377,11 @@ module aw_tb;
   logic [SLOTS-1:0] settings_armed = '0;
   logic [1:0] core_reset_history = 2'b00;
 
+  // The core is taken as running at an edge only if rst_n has not fallen since the edge before,
+  // so that a pulse between two edges counts as a reset.
+  bit core_running = 1'b0;
+  bit core_reset_pulse = 1'b0;
+
   // expected warped beats by cycle, and the trigger cycle of every burst
   int schedule [0:SCHEDULE_SIZE-1];
   int burst_trigger [0:MAX_BURSTS-1];
@@ -632,13 +637,13 @@ module aw_tb;
     int case_index;
 
     // keep an offered beat until it is taken
-    if (rin_valid && !taken && rst_n) begin
+    if (rin_valid && !taken && core_running) begin
       return;
     end
 
     offer = stream_enable && offer_index < play_beats && offer_index < stream_beat_limit;
     rows = field_rows(offer_field);
-    if (offer && rst_n) begin
+    if (offer && core_running) begin
       if (pause_left > 0) begin
         pause_left--;
         offer = 1'b0;
@@ -674,7 +679,7 @@ module aw_tb;
     bit skip;
     bit window;
     bit taken;
-    skip = !rst_n && core_reset_history[0];
+    skip = !core_running && core_reset_history[0];
     window = !core_reset_history[0] || !core_reset_history[1];
     taken = 1'b0;
 
@@ -684,7 +689,7 @@ module aw_tb;
     end
     schedule[core_cycle % SCHEDULE_SIZE] = 0;
 
-    if (!rst_n) begin
+    if (!core_running) begin
       if (!stream_cleared) begin
         restart_stream();
       end
@@ -707,11 +712,11 @@ module aw_tb;
     bit offer;
     int source;
     int count;
-    if (mark_valid && !taken && rst_n) begin
+    if (mark_valid && !taken && core_running) begin
       return;
     end
     offer = mark_enable && mark_set < mark_limit && mark_set < MAX_SETS;
-    if (offer && rst_n && mark_gap_permille > 0 && int'(step_random(mark_random) % 1000) < mark_gap_permille) begin
+    if (offer && core_running && mark_gap_permille > 0 && int'(step_random(mark_random) % 1000) < mark_gap_permille) begin
       offer = 1'b0;
     end
     if (offer) begin
@@ -734,9 +739,9 @@ module aw_tb;
     bit window;
     bit taken;
     int position;
-    skip = !rst_n && core_reset_history[0];
+    skip = !core_running && core_reset_history[0];
     window = !core_reset_history[0] || !core_reset_history[1];
-    taken = mark_valid && mark_ready && rst_n;
+    taken = mark_valid && mark_ready && core_running;
 
     if (checks_on && !skip) begin
       if (window && mark_ready !== 1'b0) begin
@@ -748,7 +753,7 @@ module aw_tb;
       end
     end
 
-    if (!rst_n) begin
+    if (!core_running) begin
       mark_set = 0;
       mark_word = 0;
       sets_completed = 0;
@@ -779,11 +784,17 @@ module aw_tb;
     end
   end
 
+  always @(negedge rst_n) begin : reset_pulse
+    core_reset_pulse = 1'b1;
+  end
+
   // raster in, warped out and mark in
   always @(posedge clk) begin : core_streams
+    core_running = rst_n && !core_reset_pulse;
+    core_reset_pulse = 1'b0;
     raster_edge();
     mark_edge();
-    core_reset_history <= {core_reset_history[0], rst_n};
+    core_reset_history <= {core_reset_history[0], core_running};
   end
 
   // memory windows
@@ -1951,6 +1962,29 @@ module aw_tb;
     repeat (3) @(posedge apb_clk);
 
     phase("stream from field 0 a fourth time");
+    write_scales();
+    write_settings(0);
+
+    // The reset asserts asynchronously and has no minimum width, so a pulse that falls and rises
+    // between two edges resets the core and every lane as a long one does.
+    phase("rst_n pulse between two edges while lane 1 produces row 5");
+    waited = 0;
+    while (schedule[(core_cycle + 24) % SCHEDULE_SIZE] != 5 * ROW_BEATS + 16 + 1) begin
+      @(negedge clk);
+      waited++;
+      if (waited > 20000) begin
+        abort("lane 1's burst of row 5 was never due");
+      end
+    end
+    #(period_ns / 8.0);
+    rst_n = 1'b0;
+    build_play(1, 1);
+    mark_limit = 1;
+    #(period_ns / 4.0);
+    rst_n = 1'b1;
+    repeat (3) @(posedge apb_clk);
+
+    phase("stream from field 0 a fifth time");
     write_scales();
     write_settings(0);
   endtask
