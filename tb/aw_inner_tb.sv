@@ -226,6 +226,13 @@ module aw_inner_tb;
     core_rst_n = u_bench.rst_n;
   end
 
+  // The bench also pulses rst_n between two edges, so a reset is taken from its fall.
+  bit reset_fell = 1'b0;
+
+  always @(negedge u_bench.rst_n) begin
+    reset_fell = 1'b1;
+  end
+
   always @(posedge u_bench.clk) begin
     cycle++;
   end
@@ -248,7 +255,8 @@ module aw_inner_tb;
     end
 
     // forget beats in flight at a core reset
-    if (!u_bench.rst_n) begin
+    if (!u_bench.rst_n || reset_fell) begin
+      reset_fell = 1'b0;
       settle = 3;
       accepted_count = 0;
       for (int i = 0; i < 8; i++) begin

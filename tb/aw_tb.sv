@@ -108,10 +108,12 @@ module aw_tb;
   end
 
   // Start apb_clk off the core clock's edges so that the two rarely coincide.
+  localparam real APB_HALF_PERIOD = 10.0;
+
   initial begin : apb_clock
     #3.1;
     forever begin
-      #10.0;
+      #APB_HALF_PERIOD;
       apb_clk = ~apb_clk;
     end
   end
@@ -381,6 +383,7 @@ module aw_tb;
   // so that a pulse between two edges counts as a reset.
   bit core_running = 1'b0;
   bit core_reset_pulse = 1'b0;
+  realtime clk_rise_time = 0.0;
 
   // expected warped beats by cycle, and the trigger cycle of every burst
   int schedule [0:SCHEDULE_SIZE-1];
@@ -790,6 +793,7 @@ module aw_tb;
 
   // raster in, warped out and mark in
   always @(posedge clk) begin : core_streams
+    clk_rise_time = $realtime;
     core_running = rst_n && !core_reset_pulse;
     core_reset_pulse = 1'b0;
     raster_edge();
@@ -1841,7 +1845,9 @@ module aw_tb;
   endtask
 
   task automatic run_core_reset();
+    localparam real PULSE = 1.0;
     int waited;
+    realtime to_edge;
     logic [31:0] old_value;
     logic [31:0] new_value;
     logic [31:0] unused;
@@ -1965,9 +1971,10 @@ module aw_tb;
     write_scales();
     write_settings(0);
 
-    // The reset asserts asynchronously and has no minimum width, so a pulse that falls and rises
-    // between two edges resets the core and every lane as a long one does.
-    phase("rst_n pulse between two edges while lane 1 produces row 5");
+    // The reset asserts asynchronously and has no minimum width, so a 1 ns pulse between two edges
+    // of both clocks resets the core and every lane as a long one does. The APB half's copy of the
+    // core reset catches it too, and refuses a write whose setup phase is on the next apb_clk edge.
+    phase("1 ns rst_n pulse while lane 1 produces row 5, with a write on the first apb_clk edge after it");
     waited = 0;
     while (schedule[(core_cycle + 24) % SCHEDULE_SIZE] != 5 * ROW_BEATS + 16 + 1) begin
       @(negedge clk);
@@ -1976,13 +1983,27 @@ module aw_tb;
         abort("lane 1's burst of row 5 was never due");
       end
     end
-    #(period_ns / 8.0);
-    rst_n = 1'b0;
-    build_play(1, 1);
-    mark_limit = 1;
-    #(period_ns / 4.0);
-    rst_n = 1'b1;
-    repeat (3) @(posedge apb_clk);
+    old_value = weight_shadow[204];
+    fork
+      write_refused(weight_address(204), ~old_value, 4'hF, "write on the first apb_clk edge after an rst_n pulse");
+      begin
+
+        // fit the pulse between the write's setup and the apb_clk edge that samples it
+        wait (apb_phase == 1);
+        to_edge = clk_rise_time + period_ns - $realtime;
+        if (to_edge + 2.0 * PULSE <= APB_HALF_PERIOD - PULSE) begin
+          #(to_edge + PULSE / 2.0);
+        end else begin
+          #(PULSE / 2.0);
+        end
+        rst_n = 1'b0;
+        build_play(1, 1);
+        mark_limit = 1;
+        #PULSE;
+        rst_n = 1'b1;
+      end
+    join
+    check_memory(weight_address(204), "write refused after an rst_n pulse");
 
     phase("stream from field 0 a fifth time");
     write_scales();
