@@ -404,9 +404,10 @@ Findings
      - Port-visible checks and a directed case for each survivor's function
        in the top-level testbench.
      - Mutant runs of the own bench at both levels, with the default draw
-       and seed 7 (run record *Mutants at release*): the lane 27 of 30 at
-       both, the top 28 of 30 at seed 7 and 25 of 30 at the default draw,
-       whose five survivors change no port. Open at the top.
+       and seed 7 (run record *Mutants by the design's own bench*): the lane
+       27 of 30 at both, the top 28 of 30 at seed 7 and 25 of 30 at the
+       default draw, whose five survivors change no port, also after a 1 ns
+       core reset pulse was added. Open at the top.
    * - 32
      - Utilization of the top and cell count stay below the plan
      - minor
