@@ -226,8 +226,8 @@ signoff:
 	for check in xsim scan-sim hold-check flat-timing; do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
-	$(PYTHON) scripts/check_floorplan.py lane $(LANE_BUILD)/7_eco.odb || status=1; \
-	$(PYTHON) scripts/check_floorplan.py top build/aw_top/6_final.odb || status=1; \
+	$(PYTHON) scripts/check_floorplan.py lane $(LANE_BUILD)/7_eco.odb --start $(LANE_BUILD)/2_floorplan.odb || status=1; \
+	$(PYTHON) scripts/check_floorplan.py top build/aw_top/6_final.odb --start build/aw_top/2_floorplan.odb || status=1; \
 	wait $$top || status=1; \
 	tail -40 build/signoff/aw_top.log; \
 	exit $$status

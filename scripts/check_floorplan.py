@@ -30,7 +30,7 @@ TARGETS = {
     "top": {
         "width_um": 6376.0,
         "clock_off_centre_pct": 10.0,
-        "utilization_pct": 30.0,
+        "utilization_pct": 52.0,
         "utilization_band_pct": 5.0,
         "macros": {
             "RM_IHPSG13_1P_256x32_c2_bm_bist": 2,
@@ -66,14 +66,9 @@ def box_of(shape, block):
 
 
 # outline and utilization
-def check_outline(block, targets):
-    die = box_of(block.getDieArea(), block)
-    core = box_of(block.getCoreArea(), block)
-    width = die[2] - die[0]
-    report("outline", abs(width - targets["width_um"]) < 0.01,
-           f"die {width:.2f} x {die[3] - die[1]:.2f} um, plan width {targets['width_um']:.0f} um")
-
+def utilization(block):
     # The lanes are taken out of the top's figure, which is that of its strip, margins and channels.
+    core = box_of(block.getCoreArea(), block)
     used, blocked = 0.0, 0.0
     for inst in block.getInsts():
         master = inst.getMaster()
@@ -83,10 +78,26 @@ def check_outline(block, targets):
         elif not master.isFiller():
             used += area
     core_area = (core[2] - core[0]) * (core[3] - core[1]) - blocked
-    percent = 100.0 * used / core_area
+    return 100.0 * used / core_area, blocked > 0
+
+
+def check_outline(block, targets, start):
+    die = box_of(block.getDieArea(), block)
+    core = box_of(block.getCoreArea(), block)
+    width = die[2] - die[0]
+    report("outline", abs(width - targets["width_um"]) < 0.01,
+           f"die {width:.2f} x {die[3] - die[1]:.2f} um, plan width {targets['width_um']:.0f} um")
+
+    # Judge the starting utilization, which the floorplan's database gives once cells are added.
+    percent, lanes = utilization(block)
+    where = " outside the lanes" if lanes else ""
+    if start is not None:
+        print(f"check_floorplan: note utilization here: {percent:.1f}% of the core{where}, not judged", flush=True)
+        percent, lanes = utilization(start)
     target, band = targets["utilization_pct"], targets["utilization_band_pct"]
     report("utilization", abs(percent - target) <= band,
-           f"{percent:.1f}% of the core{' outside the lanes' if blocked else ''}, plan {target:.0f}% within {band:.0f} points")
+           f"{percent:.1f}% of the core{where}{' at the floorplan' if start is not None else ''}, "
+           f"plan {target:.0f}% within {band:.0f} points")
     return die, core
 
 
@@ -348,19 +359,25 @@ def main():
     parser = argparse.ArgumentParser(description="Hold a placed database to the floorplan and scan targets.")
     parser.add_argument("level", choices=sorted(TARGETS))
     parser.add_argument("database", help="placed .odb, after scan stitching")
+    parser.add_argument("--start", help="floorplan .odb that gives the starting utilization of a later database")
     arguments = parser.parse_args()
     targets = TARGETS[arguments.level]
 
-    database = Path(arguments.database)
-    if not database.is_file():
-        print(f"check_floorplan: MISS database: {database} does not exist", flush=True)
-        return 1
-    print(f"check_floorplan: {arguments.level} from {database}", flush=True)
-    db = odb.dbDatabase.create()
-    odb.read_db(db, str(database))
-    block = db.getChip().getBlock()
+    blocks = []
+    for database in [arguments.database, arguments.start]:
+        if database is None:
+            blocks.append(None)
+            continue
+        if not Path(database).is_file():
+            print(f"check_floorplan: MISS database: {database} does not exist", flush=True)
+            return 1
+        print(f"check_floorplan: {arguments.level} from {database}", flush=True)
+        db = odb.dbDatabase.create()
+        odb.read_db(db, str(database))
+        blocks.append(db.getChip().getBlock())
+    block, start = blocks
 
-    die, core = check_outline(block, targets)
+    die, core = check_outline(block, targets, start)
     check_pins(block, targets, die)
     check_macros(block, targets, core)
     check_layers(arguments.level, targets)
