@@ -240,3 +240,48 @@ Port-register spread, slow                  0.262 ns                     0.240 n
 ``make hold-check`` then ran on the same databases and gives hold buffers of
 1.34% of the lane's cell area and 6.45% of the top's, against the limit of
 10%.
+
+Top route 6 on lane route 4, from make signoff
+-----------------------------------------------
+
+``make signoff`` from a clean checkout of commit 9429407 rebuilt both levels
+from the committed scripts, and its flat timing step ran on the result. The
+rebuilt lane equals lane route 4 and the rebuilt top equals `Top route 6
+<top_route_6.rst>`__: every stage log gives the same slack, cell and
+violation figures. Every net was annotated and the run passes:
+
+==========================================  ==================  ==================
+Figure                                      func, slow          func, fast
+==========================================  ==================  ==================
+Setup WNS                                   +0.660 ns           +2.884 ns
+Hold WNS                                    +0.166 ns           +0.036 ns
+Least hop hold (lane 3 to the top)          +0.704 ns           +0.266 ns
+Hop hold, lane 1 to lane 2 (raster in)      +2.285 ns           +0.879 ns
+Hop hold, top to lane 0 (raster in)         +1.199 ns           +0.399 ns
+Latest clock insertion                      4.872 ns            2.156 ns
+Latest at the top                           4.798 ns            2.058 ns
+Latest in the lanes                         4.757 to 4.872 ns   2.110 to 2.156 ns
+Port-register arrivals, offset and spread   0.123, 0.178 ns     0.055, 0.080 ns
+==========================================  ==================  ==================
+
+.. code-block:: text
+
+   Setup and hold (ns)
+   session       setup WNS        TNS  failing   hold WNS        TNS  failing
+   func-slow         0.660      0.000        0      0.166      0.000        0
+   func-fast         2.884      0.000        0      0.036      0.000        0
+   shift-slow       20.655      0.000        0      0.166      0.000        0
+   shift-fast       26.077      0.000        0      0.036      0.000        0
+
+   FLAT TIMING PASS
+
+The worst setup path again runs from the ``rin_valid`` port into the ingress
+unit (``u_ingress.rin_ready``), and the worst hold path at fast lies in the
+fit's y multiplier (``u_fit.coef_write_data[63]`` to
+``u_fit.u_mac_y.sum_high[16]``), both in the top. The shift sessions give the
+same hold, hop and insertion figures as func. Against top route 5, the load
+repair at placement moved the latest register 34 ps earlier and narrowed the
+port registers' spread from 0.240 to 0.178 ns.
+
+``make hold-check`` in the same run gives hold buffers of 1.34% of the lane's
+cell area and 6.21% of the top's, against the limit of 10%.
