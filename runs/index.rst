@@ -456,6 +456,36 @@ finish in this pass.
      - 0 router violations, 0 antenna violations
      - 225,016 um2 (21.1%), 14,655 cells, 4.12% hold buffers
      - `Top route 6 <top_route_6.rst>`__
+   * - Lane sign-off, make signoff from a clean checkout (9429407)
+     - aw_lane
+     - rebuilt to GDS, whole sign-off, PASS (29 checks)
+     - +0.269 ns
+     - 0 ns
+     - +0.047 ns
+     - 0
+     - 0 markers
+     - 732,446 um2 (59.5%)
+     - `Lane sign-off <lane_signoff.rst>`__
+   * - Top sign-off, make signoff from a clean checkout (9429407)
+     - aw_top
+     - rebuilt to GDS on the rebuilt lane, whole sign-off, PASS (30 checks)
+     - +0.675 ns
+     - 0 ns
+     - +0.036 ns
+     - 0
+     - 0 markers
+     - 225,016 um2 (21.1%), 14,655 cells
+     - `Top sign-off <top_signoff.rst>`__
+   * - Lane release run (dcdaed9)
+     - aw_lane
+     - release, PASS (30 checks), own bench 27 of 30 mutants
+     - +0.269 ns
+     - 0 ns
+     - +0.047 ns
+     - 0
+     - 0 markers
+     - 732,446 um2 (59.5%)
+     - `Release runs <release.rst>`__
 The flat timing of both levels on the routed views is recorded in `Flat
 timing <flat_timing.rst>`__. ``runs/signoff.csv`` holds the figures of the
 levels' sign-off runs, written by ``signoff run --record``.

@@ -231,3 +231,20 @@ Bench latency                  847 cycles, spread 0
 The DRC ran the main deck only (the extra rules stay off, as the
 configuration says), with no marker, and LVS passed 10 of 10 items. The
 figures are in ``runs/signoff.csv``.
+
+Whole run from make signoff
+---------------------------
+
+``make signoff`` from a clean checkout of commit 9429407 rebuilt the lane
+from an empty build folder in 47 minutes. Every stage gave the figures of
+lane route 4, and the ECO stage again passed it through unchanged. The
+sign-off run (7 jobs, ``--record``, 13 minutes beside the top's build) passes
+every check with the same figures as the run above:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 728 s
+   PASS  mutants      2 of 2 items passed, 746 s
+   SIGNOFF PASS aw_lane: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+This report is the one that the top's levels check read in the same run.

@@ -6,8 +6,31 @@ runs, nothing may stand open in the pending list, and the mutant check counts
 the design's own testbench alone. Each level was run from a snapshot of the
 commit named below, on the same databases as its whole run.
 
-Lane
-----
+Lane, release 1.0
+-----------------
+
+The lane's release run at commit dcdaed9 (4 jobs, 23 minutes) read the
+databases that ``make signoff`` had built from a clean checkout of commit
+9429407, and the figures that its sign-off run had recorded. The rebuilt lane
+equals `Lane route 4 <lane_route_4.rst>`__. The commit adds only the bench's
+1 ns reset pulse to the one that built it (see `Mutants by the design's own
+bench <mutants_release.rst>`__). Every check passes:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 1369 s
+   PASS  drc          3 of 3 items passed, 1379 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS aw_lane: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The own bench catches 27 of 30 mutants (90%) and all 20 in control logic.
+The survivors are the two of the earlier run and ``u_feedthrough.e_wout_sof``
+left without reset, which the next station takes only with its valid. The
+kit's extra DRC rules were not run, as a release leaves them out above 10,000
+cells.
+
+Lane, earlier
+-------------
 
 The lane's release run on `Lane route 4 <lane_route_4.rst>`__ (3 jobs, 41
 minutes, at the commit that recorded the lane's whole run in

@@ -202,3 +202,58 @@ The run ended ``SIGNOFF OPEN`` with 28 checks passing.
 .. code-block:: text
 
    SIGNOFF OPEN aw_top (not signed off): 28 passed; open: lvs, levels; not applicable: frozen, rebuilt, faults, record
+
+Whole run from make signoff (top route 6)
+------------------------------------------
+
+``make signoff SIGNOFF_ARGS=--record SIGNOFF_JOBS=7`` ran from a clean
+checkout of commit 9429407, with an empty build folder. It rebuilt both
+levels from the committed scripts, in 47 minutes for the lane and 25 for the
+top, ran the lane's sign-off beside the top's build and then the top's beside
+the project's checks. The rebuilt lane equals `Lane route 4
+<lane_route_4.rst>`__ and the rebuilt top equals `Top route 6
+<top_route_6.rst>`__, stage by stage. The lane passed first (29 checks, as in
+its earlier whole run), and its report is what the top's levels check read.
+The top's run took 25 minutes and passes every check:
+
+.. code-block:: text
+
+   PASS  lvs          12 of 12 items passed, 1005 s
+   PASS  mutants      2 of 2 items passed, 1078 s
+   PASS  drc          3 of 3 items passed, 1486 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        6 of 6 items passed, 0 s
+   SIGNOFF PASS aw_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+==============================  ==================================================
+Figure                          Value
+==============================  ==================================================
+Setup slack, slow               +0.675 ns (func), +21.380 ns (shift)
+Hold slack, fast                +0.036 ns (both modes); +0.166 ns at slow
+Clock slew                      43 ps (limit 150 ps at typ)
+Clock latency, skew             4.454 ns mean at slow, skew 0.253 ns
+Port skew                       0.138 ns
+Power                           107.32 mW, 94.10 mW of it in memories and lanes
+IR drop                         0.077% (0.93 mV), at the 806 and 800 feed
+                                points of the TopMetal2 straps
+Die                             6,376.00 x 1,553.58 um, 4.10:1, 9,905,626 um2
+Cells over both levels          134,776
+Mutants                         30 of 30 with the extra bench; 25 of 30 (83.3%)
+                                and control 20 of 20 by the own bench alone
+DRC, main deck                  0 markers; LVS 12 of 12 with the lane's inside
+                                taken from its passing run
+==============================  ==================================================
+
+The electrical check passes 19 of 19 items: the mark memory's output that
+top route 5 left at 70.98 fF is buffered by the load repair at placement.
+The kit's extra DRC rules were not run, as the configuration says for a
+design of over 10,000 cells. The figures are in ``runs/signoff.csv``.
+
+Of the project's checks in the same run, ``xsim``, ``scan-sim`` (2 lane chains
+and 11 top chains), ``hold-check`` (lane 1.34%, top 6.21%) and
+``flat-timing`` passed. The floorplan check failed at both levels on
+utilization alone. The lane read 59.5% on its routed database against the
+52% that it starts at, because the check then measured the database that it
+was given. It now takes the starting figure from the floorplan's database
+(51.9% for the lane). The top's 18.2% at the floorplan stays a listed miss.
+``make signoff`` therefore ended with an error.
