@@ -9,11 +9,13 @@ mark port, APB port, scan ports and supplies. The signals and registers are
 specified in the *Madura-AW interface*, and the floorplan, clocking and
 budgets in the *Madura-AW alignment warper: design plan*.
 
-The figures in these notes come from the last routed pair of layouts, the
-third run of top route 5 on lane route 4, from the lane's whole sign-off run
-and from the flat timing run on those layouts. Each names the run record that
-holds it. The block is 6,376.00 x 1,553.58 um (4.10:1), and each lane
-1,544.00 x 1,232.28 um (*Top route 5*, *Lane route 4*).
+The figures in these notes come from ``make signoff`` at commit 9429407,
+which rebuilt lane route 4 and top route 6 from a clean checkout, ran the
+sign-off command on both levels and timed the whole block flat. Each figure
+names the run record that holds it. The block is 6,376.00 x 1,553.58 um
+(4.10:1), and each lane 1,544.00 x 1,232.28 um, as both levels' sign-off runs
+in ``make signoff`` report them (*Top sign-off* and *Lane sign-off*, sections
+on the whole run from make signoff).
 
 Outline and pins
 ----------------
@@ -21,8 +23,8 @@ Outline and pins
 The block's abstract blocks every layer from Metal1 to TopMetal2 over its
 outline, so chip routing must go around it. Its signal pins are on three
 edges. The south edge has none. The positions below were read from the
-top's routed database of top route 5 (third run), from which its abstract is
-written.
+top's abstract, which ``make handoff`` wrote from top route 6 in the build of
+``make signoff``.
 
 ==============  =====  =========  ================================================
 Interface       Edge   Layer      Position
@@ -58,22 +60,28 @@ its port budgets assume it. You must therefore clock the registers on the
 other side of the stream and mark ports at about 5 ns after the ``clk`` pin at
 the slow corner. The arrivals after the ``clk`` pin at the slow corner are:
 
-=====================================  ==========================  ==========================
+=====================================  ==========================  ==============================
 Pins                                   Arrival                     Run record
-=====================================  ==========================  ==========================
-Lane clk pins, midpoint                2.506 to 2.609 ns           Top route 5, third run
-Top port registers, midpoint           4.300 to 4.540 ns,          Top route 5, third run
-                                       mean 4.389 ns
-Port registers, spread and             0.240 ns apart, within      Flat timing, top route 5
-offset from their mean                 0.151 ns of the mean        on lane route 4
-Latest flop or memory clock pin,       4.906 ns                    Flat timing, top route 5
+=====================================  ==========================  ==============================
+Lane clk pins, midpoint                2.471 to 2.581 ns           *Top route 6*
+Top memory clock pins, midpoint        4.016 to 4.103 ns           *Top route 6*
+Top port registers, midpoint           4.316 to 4.494 ns,          *Top route 6*
+                                       mean 4.371 ns
+Top flops, mean and skew               4.454 ns, skew 0.253 ns     *Top sign-off*, make signoff
+Port registers, spread and             0.178 ns apart, within      *Flat timing*, top route 6
+offset from their mean                 0.123 ns of the mean        on lane route 4
+Latest flop or memory clock pin,       4.872 ns                    *Flat timing*, top route 6
 late and derated                                                   on lane route 4
-=====================================  ==========================  ==========================
+=====================================  ==========================  ==============================
 
-At the fast corner the port registers are 0.108 ns apart, within 0.067 ns of
-their mean, and the latest clock pin is reached at 2.175 ns (*Flat timing*,
-top route 5 on lane route 4). Inside the lane, its whole sign-off run on lane
-route 4 reports a clock latency of 2.112 ns (*Lane sign-off*). The
+The midpoint arrivals are those of the final stage of top route 6 as
+``make signoff`` rebuilt it, and the flat timing figures come from the flat
+timing run in the same ``make signoff`` (*Flat timing*, section Top route 6 on
+lane route 4, from make signoff). At the fast corner the port registers are
+0.080 ns apart, within 0.055 ns of their mean, and the latest clock pin is
+reached at 2.156 ns. The top's sign-off run places its port registers within
+0.138 ns of the mean of all its flops. Inside the lane, its sign-off run in
+``make signoff`` reports a clock latency of 2.112 ns (*Lane sign-off*). The
 specification allows 5.1 ns of insertion and 0.8 ns of spread.
 
 Resets
@@ -148,9 +156,10 @@ Each lane, chains 0 and 1   2,456 and 2,457
 Top, chains 8, 9 and 10     621, 622 and 96
 ==========================  ====================
 
-``make scan-sim`` read these lengths from the routed netlists of lane route 4
-and top route 5 (third run) and shifted through all 11 chains of the whole
-block with no mismatch.
+In ``make signoff`` at commit 9429407, ``make scan-sim`` read these lengths
+from the routed netlists of lane route 4 and top route 6 and shifted through
+all 11 chains of the whole block with no mismatch (*Top sign-off*, section
+Whole run from make signoff).
 
 Power
 -----
@@ -174,12 +183,25 @@ Top    TopMetal2  the block's supply pins, joined to each lane's TopMetal1
 =====  =========  ==========================================================
 
 The specification allows a static IR drop of 3% on each rail, shared as
-1.5% in the lanes and 1.5% in the top because their drops add. The lane drops
-0.069% (0.83 mV) in its whole sign-off run on lane route 4 (*Lane sign-off*).
-The top's drop comes from its whole sign-off run on top route 5, which feeds
-each TopMetal2 strap at points every 200 um as the design plan (section Power)
-describes, and is recorded in the *Top sign-off* run record. If your grid
-feeds the straps at other points, check the drop again with those points.
+1.5% in the lanes and 1.5% in the top because their drops add. Both levels'
+sign-off runs in ``make signoff`` give these drops (*Lane sign-off* and *Top
+sign-off*, sections on the whole run from make signoff):
+
+=====  ================  ================  ====================================
+Level  VDD               VSS               Supplies in the run
+=====  ================  ================  ====================================
+Lane   0.069% (0.83 mV)  0.062% (0.74 mV)  the lane's TopMetal1 supply pins
+Top    0.073% (0.88 mV)  0.077% (0.93 mV)  806 VDD and 800 VSS points on the
+                                           TopMetal2 straps, every 200 um
+=====  ================  ================  ====================================
+
+Added rail by rail, the two levels drop 0.142% on VDD and 0.139% on VSS. The
+top's feed points follow the design plan (section Power). If your grid feeds
+the straps at other points, check the drop again with those points.
+
+The workload run of the testbench gives the power at the typical corner. The
+top's sign-off run reports 107.32 mW for the whole block, of which 94.10 mW is
+in the lanes and memories, and the lane's sign-off run 23.50 mW for one lane.
 
 Keep-outs and layers
 --------------------
@@ -205,25 +227,47 @@ than the lane's views that it was built on. Each view is written again only when
 the content of its inputs has changed. Set ``HANDOFF_LANE``, ``HANDOFF_TOP``
 and ``HANDOFF_OUT`` to build from other folders that hold the same files.
 
+=============  =====  ==============================================  =================
+View           Level  File under build/handoff/                       Target
+=============  =====  ==============================================  =================
+GDS            lane   aw_lane/aw_lane.gds                             make handoff-lane
+GDS            top    aw_top/aw_top.gds, the lanes as an empty cell   make handoff-gds
+GDS            flat   aw_top/aw_top_merged.gds, top and lanes merged  make handoff-gds
+LEF            lane   aw_lane/aw_lane.lef                             make handoff-lane
+LEF            top    aw_top/aw_top.lef                               make handoff-top
+Liberty, slow  lane   aw_lane/aw_lane_slow.lib                        make handoff-lane
+Liberty, typ   lane   aw_lane/aw_lane_typ.lib                         make handoff-lane
+Liberty, fast  lane   aw_lane/aw_lane_fast.lib                        make handoff-lane
+Liberty, slow  top    aw_top/aw_top_slow.lib                          make handoff-top
+Liberty, typ   top    aw_top/aw_top_typ.lib                           make handoff-top
+Liberty, fast  top    aw_top/aw_top_fast.lib                          make handoff-top
+Netlist        lane   aw_lane/aw_lane.v                               make handoff-lane
+Netlist        top    aw_top/aw_top.v, the lanes as instances         make handoff-top
+SPEF, slow     lane   aw_lane/aw_lane_slow.spef                       make handoff-lane
+SPEF, typ      lane   aw_lane/aw_lane_typ.spef                        make handoff-lane
+SPEF, fast     lane   aw_lane/aw_lane_fast.spef                       make handoff-lane
+SPEF, slow     top    aw_top/aw_top_slow.spef                         make handoff-top
+SPEF, typ      top    aw_top/aw_top_typ.spef                          make handoff-top
+SPEF, fast     top    aw_top/aw_top_fast.spef                         make handoff-top
+SDC, func      lane   aw_lane/aw_lane_func.sdc                        make handoff-lane
+SDC, shift     lane   aw_lane/aw_lane_shift.sdc                       make handoff-lane
+SDC, func      top    aw_top/aw_top_func.sdc                          make handoff-top
+SDC, shift     top    aw_top/aw_top_shift.sdc                         make handoff-top
+=============  =====  ==============================================  =================
+
+``make handoff`` runs all three targets. Two more results go with the views
+but are not written under ``build/handoff/``:
+
 ===========  =====  =============================================  ==========================
-View         Level  File under build/handoff/                      Target
+Result       Level  File                                           Target
 ===========  =====  =============================================  ==========================
-GDS          lane   aw_lane/aw_lane.gds                            make handoff
-GDS          top    aw_top/aw_top.gds, the lanes as an empty cell  make handoff
-GDS          both   aw_top/aw_top_merged.gds                       make handoff
-LEF          lane   aw_lane/aw_lane.lef                            make handoff
-LEF          top    aw_top/aw_top.lef                              make handoff
-Liberty      lane   aw_lane/aw_lane_{slow,typ,fast}.lib            make handoff
-Liberty      top    aw_top/aw_top_{slow,typ,fast}.lib              make handoff
-Netlist      lane   aw_lane/aw_lane.v                              make handoff
-Netlist      top    aw_top/aw_top.v, the lanes as instances        make handoff
-SPEF         lane   aw_lane/aw_lane_{slow,typ,fast}.spef           make handoff
-SPEF         top    aw_top/aw_top_{slow,typ,fast}.spef             make handoff
-SDC          lane   aw_lane/aw_lane_{func,shift}.sdc               make handoff
-SDC          top    aw_top/aw_top_{func,shift}.sdc                 make handoff
 Bus plan     both   doc/bus_plan.csv, in the repository            make bus-plan
 Flat timing  both   build/flat/final/flat_timing.rpt               make flat-timing
 ===========  =====  =============================================  ==========================
+
+In the build of ``make signoff`` at commit 9429407, ``make handoff`` wrote
+every view above from lane route 4 and top route 6, and the merged GDS passed
+its check.
 
 The merged GDS holds the whole layout under one top cell, ``aw_top``, with the
 lane's own GDS in the cell ``aw_lane``. It is checked as it is written: it
@@ -241,7 +285,9 @@ and lane ports, with the station at its end by instance name, the
 feedthrough ports and their layer, the repeaters and other cells, the routed
 wire by layer, the register stages, and each hop's setup and hold slack from
 the last flat timing run, which must be newer than both databases. It fails
-unless the beats of every lane pass the same number of register stages.
+unless the beats of every lane pass the same number of register stages. On
+lane route 4 and top route 6 from ``make signoff`` it passes (design plan,
+section Bus plan).
 
 The lane's LEF and Liberty are the files that the top was built and signed
 off with. Its abstract has the pins, obstructions on Metal1 to TopMetal1 and
@@ -260,36 +306,54 @@ The SDC files are those of the flow. The func files read
 the register nearest the mean clock arrival with ``at_mean_arrival``, from the
 ``sdc.tcl`` that the sign-off command installs, so you need that file to read
 them as they are.
+
 Every stage leaves a ``.hash`` stamp beside its view, which records its
 inputs.
 
-Not closed yet
---------------
+Sign-off status
+---------------
 
-The lane is signed off, with every check passing in its whole run on lane
-route 4 (*Lane sign-off*), and flat timing across the top and its four lanes
-passes (*Flat timing*, top route 5 on lane route 4). The block as a whole is
-not signed off. The top's whole sign-off run on top route 5 is recorded in
-the *Top sign-off* run record. The open items are listed in the project's
-pending list:
+Both levels pass sign-off in ``make signoff`` at commit 9429407. From a clean
+checkout it rebuilt lane route 4 and top route 6, and the sign-off command
+gave ``SIGNOFF PASS`` for the lane with 29 checks and for the top with 30.
+The top's levels check read the lane's passing report, and its LVS passed 12
+of 12 (*Lane sign-off* and *Top sign-off*, sections on the whole run from make
+signoff). In the bench check of both runs, the workload run of the testbench
+measures 16 pixels a cycle and a latency of 847 cycles on all four lanes,
+with a spread of 0.
 
-- The mark memory's read-data output ``A_DOUT[24]`` drives about 70 fF
-  against its limit of 64 fF at the slow corner (*Top route 5*, third run).
-  It is a two-pin net to its read-data register, along the crowded band under
-  the memories.
-- The top fills 21.1% of its area outside the lanes after routing, against
-  the specification's starting utilization of 52% (*Top route 5*, third run).
-  The strip's height is set by the coefficient memory, as the design plan
-  (section Floorplan) explains.
-- The block has 4 x 31,697 + 8,394 = 135,182 cells without buffers, against
-  the specification's figure of about 81,000, at the only lane width
-  (``LANE_COLUMNS`` = 4) that gives 16 pixels a cycle (design plan, section
-  Sizes and cell counts).
+Flat timing across the top and its four lanes passes in the same
+``make signoff`` (*Flat timing*, section Top route 6 on lane route 4, from
+make signoff), and so do the scan shift simulation, the four-state simulation
+and the hold-buffer check. The floorplan check failed at both levels on
+utilization alone, so ``make signoff`` ended with an error. The lane's
+failure came from the check measuring its routed database (59.5%). The check
+now takes the starting figure from the floorplan's database, 51.9% for the
+lane (*Top sign-off*, section Whole run from make signoff). The top's figure
+is the first open item below.
+
+The open items are:
+
+- The top fills 18.2% of its area outside the lanes at the floorplan, and
+  21.1% after routing in top route 6, against the specification's starting
+  utilization of 52% (*Top route 6*, and the pending list). The strip's height is
+  set by the coefficient memory, as the design plan (section Floorplan)
+  explains.
+- The block has 4 x 31,697 + 8,394 = 135,182 cells without buffers at
+  synthesis, against the specification's figure of about 81,000, at the only
+  lane width (``LANE_COLUMNS`` = 4) that gives 16 pixels a cycle (design plan,
+  section Sizes and cell counts). The top's sign-off run in ``make signoff``
+  counts 134,776 cells over both levels, buffers and ties aside.
 - The design's own testbench catches 25 of 30 mutants at the top with the
-  mutant check's default draw, one short of the bar of 26, so a release of
-  the top fails its mutant check (*Mutants by the design's own bench*).
+  mutant check's default draw (83.3% in the top's sign-off run in
+  ``make signoff``), one short of the bar of 26, so a release of the top will
+  fail its mutant check (*Mutants by the design's own bench*). With the extra
+  bench the top's sign-off run catches 30 of 30.
 - The patch path of the lane's ECO stage stops with DRT-1010 (a non-orthogonal
   wire) at the south banks' Metal2 pin edge (*Lane route 4*, section ECO
   stage). Lane route 4 needs no patch, so the stage passes it through
   unchanged. A later change to the lane is made by routing it again from its
   clock tree.
+- The kit's extra DRC rules are left out at both levels, as the sign-off
+  configuration leaves them out in a design of over 10,000 cells. Both levels
+  pass the main deck with no marker in ``make signoff``.

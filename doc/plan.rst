@@ -604,20 +604,27 @@ the table below, one row for each stretch between registers, pins and lane
 ports. It gives the station at the end of each stretch, the feedthrough ports
 and their layer, the repeaters and other cells, the routed wire by layer, the
 register stages, and each hop's setup and hold slack from flat timing. The
-table is that of top route 5 (third run) on lane route 4, with the slack of
-the flat timing run on those routes. The script also checks that every lane
+table below was written from top route 6 and lane route 4 as ``make signoff``
+rebuilt them at commit 9429407, with the hop slacks of the flat timing run in
+the same ``make signoff`` (run record *Flat timing*, section Top route 6 on
+lane route 4, from make signoff). The script also checks that every lane
 passes the same number of register stages. It counts 2 + 5, 3 + 4, 4 + 3 and
 5 + 2 stages for lanes 0 to 3, from the raster-in pins to the ingress station
-and from the egress station to the warped-out pins.
+and from the egress station to the warped-out pins, so every lane passes 7.
 
-.. csv-table:: Bus plan, top route 5 (third run) on lane route 4
+.. csv-table:: Bus plan, top route 6 on lane route 4, from make signoff at 9429407
    :file: bus_plan.csv
    :header-rows: 1
 
-The testbench measures a latency of 847 cycles from raster in to warped out,
-with a spread of 0 cycles between the lanes, in the lane's whole sign-off run
-on lane route 4 (run record *Lane sign-off*, section Whole run on lane
-route 4).
+Every hop meets setup and hold at both corners. The least setup slack of a
+hop at slow is +3.120 ns, on raster in from lane 1 to lane 2. Section Budgets
+gives the hold margins.
+
+The workload run of the testbench measures a latency of 847 cycles from
+raster in to warped out on all four lanes, with a spread of 0 cycles between
+them, in the bench check of both levels' sign-off runs in ``make signoff``
+(run records *Lane sign-off* and *Top sign-off*, sections on the whole run
+from make signoff).
 
 Clocking
 --------
@@ -651,26 +658,31 @@ top's registers at a mean of 4.6 ns and each lane's latest register at 4.7 ns
 by the lane's timing view, because the latest registers lie about 0.19 ns
 after their mean and the derate adds 5%.
 
-The routed trees give these arrivals after the clk port at the slow corner
-(the *Top route 5* run record, third run, midpoint arrivals, and the *Flat
-timing* record, top route 5 on lane route 4, late and derated):
+The routed trees give these arrivals after the clk port at the slow corner.
+The midpoint arrivals are those of the final stage of top route 6 as
+``make signoff`` rebuilt it at commit 9429407 (run record *Top route 6*). The
+latest register's arrival is late and derated, from the flat timing run in the
+same ``make signoff`` (run record *Flat timing*, section Top route 6 on lane
+route 4, from make signoff).
 
 ===============================  =========================  =======================
 Pins                             Arrival, min / mean / max  Off their mean, at most
 ===============================  =========================  =======================
-Lane clk pins, at the top        2.506 / 2.557 / 2.609 ns
-Lane registers, by the views     3.696 / 4.169 / 4.643 ns
-Top flops                        4.300 / 4.476 / 4.595 ns   0.176 ns
-Top port registers               4.300 / 4.389 / 4.540 ns   0.151 ns
-Top memories                     4.058 / 4.087 / 4.134 ns
-Latest register, flat timing     4.906 ns
+Lane clk pins, at the top        2.471 / 2.548 / 2.581 ns
+Lane registers, by the views     3.662 / 4.160 / 4.614 ns
+Top flops                        4.316 / 4.454 / 4.570 ns   0.138 ns
+Top port registers               4.316 / 4.371 / 4.494 ns   0.123 ns
+Top memories                     4.016 / 4.050 / 4.103 ns
+Latest register, flat timing     4.872 ns
 ===============================  =========================  =======================
 
 Every flop and memory clock pin is within the limit of 5.1 ns. The flat
-timing run finds the same port-register arrivals, 0.240 ns apart, against the
-specification's spread of 0.8 ns. The lane registers spread wider than the
-top's, because the lane tree is not padded and its own spread adds to the
-trunk's.
+timing run finds the same port-register arrivals, 0.178 ns apart, against the
+specification's spread of 0.8 ns. At the fast corner they are 0.080 ns apart
+and the latest register is clocked at 2.156 ns. The top's sign-off run in
+``make signoff`` gives the same mean of 4.454 ns for the top's flops, with a
+skew of 0.253 ns. The lane registers spread wider than the top's, because the
+lane tree is not padded and its own spread adds to the trunk's.
 
 The memory clock pins are taken early to gain read margin. In the lane each
 bank hangs on a branch of its own, tapped from the free-running tree beside a
@@ -754,17 +766,22 @@ Hold on the hops between lanes is checked flat, with OCV on the trunk
 branches and lane trees that the two lanes don't share. Lanes 1 and 2 share
 only the root, so their hop has the least margin.
 
-After routing the trunk reaches the four lane clk pins at 2.506 to 2.609 ns at
-slow, within 0.104 ns of each other, and the top's port registers have their
-mean at 4.389 ns (top route 5, third run). Flat timing on the extracted views
-of top route 5 and lane route 4 holds every hop, the least by 0.264 ns at
-fast from lane 3 into the top (*Flat timing*).
+After routing the trunk reaches the four lane clk pins at 2.471 to 2.581 ns at
+slow, within 0.110 ns of each other, and the top's port registers have their
+mean at 4.371 ns (top route 6, as ``make signoff`` rebuilt it). Flat timing
+on the extracted views of top route 6 and lane route 4 in the same
+``make signoff`` holds every hop (run record *Flat timing*, section Top route 6
+on lane route 4, from make signoff). The hop from lane 1 to lane 2 has the
+least hold slack between lanes at fast, +0.879 ns on raster in and +0.750 ns
+on warped out, and the least of all is +0.266 ns at fast from lane 3 into the
+top.
 
-The rst_n paths are timed by a maximum-delay exception of one period. Its
-input delay of 3.3 ns is counted from the propagated clock at the port, while
-its required time counts no clock, so these paths fail by 0.960 ns at the top
-with the test ports held (run record *Top route*). The exception is to be
-corrected so that both ends count the same clock.
+In func the rst_n paths are bounded by a maximum delay of 16.66 ns, two
+periods, with no hold check. The bound counts from the input delay, which
+sits at the mean clock arrival, so one full period is left for the assertion
+to reach every synchronizer. The apb_rst_n paths are bounded by 40 ns, and in
+shift both are. The top's sign-off run in ``make signoff`` meets setup,
+recovery and removal at every corner with these bounds.
 
 Power
 -----
@@ -813,7 +830,9 @@ to the top's grid you rewrite them with its ``--write`` option.
 fails when a point is off its wire or the table no longer matches the grid.
 
 Both routed grids pass the flow's connection check, with every supply pin on
-its net and both nets connected, and the lane's grid passes sign-off's grid
-check. The lane's static IR drop is 0.069% (0.83 mV) in its whole sign-off
-run on lane route 4, against its share of 1.5%. The top's figure, with the
-feed points above, is in the *Top sign-off* run record.
+its net and both nets connected, and both pass sign-off's grid check in
+``make signoff`` at commit 9429407. In the same runs the lane's static IR drop
+is 0.069% (0.83 mV) on lane route 4, and the top's is 0.077% (0.93 mV) on top
+route 6 with the feed points above, each against its share of 1.5% (run
+records *Lane sign-off* and *Top sign-off*, sections on the whole run from
+make signoff). Added, the two levels drop at most 0.146% of the supply.
