@@ -154,9 +154,10 @@ Findings
        where sign-off allows 0.3 ns (0.5 ns with macros).
      - Registers on port paths are held within 0.3 ns of their clock's mean
        arrival at both corners.
-     - The flow's clock reports (port registers within 0.240 ns of the mean
-       at the top and 0.152 ns in the lane, after routing). Sign-off's clocks
-       check is planned.
+     - The clocks check of both levels' sign-off runs in make signoff (port
+       skew 0.138 ns at the top and 0.133 ns in the lane), and flat timing
+       in the same run (port registers 0.178 ns apart, within 0.123 ns of
+       their mean at slow)
    * - 11
      - The top can't reach 52% utilization
      - moderate

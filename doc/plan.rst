@@ -334,9 +334,9 @@ Clock gates                              117                        34
 Cell area at synthesis, without buffers  476,819 um2                131,335 um2
 Plain Yosys synthesis for area           about 21,800 cells         7,225 cells
                                          (before the timing pass)
-Routed                                   45,782 cells and           13,730 cells and
-                                         745,550 um2, the four      212,189 um2, memories
-                                         banks included             and lanes excluded
+Routed (lane route 4, top route 6)      44,810 cells and           14,655 cells and
+                                         732,446 um2, the four      225,016 um2, memories
+                                         banks excluded             and lanes excluded
 Memories                                 385,067 um2 (four banks)   249,079 um2 (three)
 =======================================  =========================  =========================
 
@@ -452,7 +452,7 @@ requirements. A full-width strip at 52% would be only about 136 um tall, less
 than the coefficient memory, so the top cannot reach 52%. It falls below the
 plan's 30% for three reasons:
 
-- Its logic is smaller than estimated (212,189 um2 routed in top route 4
+- Its logic is smaller than estimated (225,016 um2 routed in top route 6
   against 280,000 um2).
 - The band under the coefficient memory is 121 um rather than about 61 um.
 - The lane is 82 um taller and 144 um wider than the first outline, which

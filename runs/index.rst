@@ -486,6 +486,16 @@ finish in this pass.
      - 0 markers
      - 732,446 um2 (59.5%)
      - `Release runs <release.rst>`__
+   * - Top release run (dcdaed9)
+     - aw_top
+     - release, FAIL on mutants alone (own bench 25 of 30 against 26), 30 checks pass
+     - +0.675 ns
+     - 0 ns
+     - +0.036 ns
+     - 0
+     - 0 markers
+     - 225,016 um2 (21.1%), 14,655 cells
+     - `Release runs <release.rst>`__
 The flat timing of both levels on the routed views is recorded in `Flat
 timing <flat_timing.rst>`__. ``runs/signoff.csv`` holds the figures of the
 levels' sign-off runs, written by ``signoff run --record``.

@@ -29,6 +29,35 @@ left without reset, which the next station takes only with its valid. The
 kit's extra DRC rules were not run, as a release leaves them out above 10,000
 cells.
 
+Top, release 1.0
+----------------
+
+The top's release run at commit dcdaed9 (6 jobs, 26 minutes) read the same
+databases of ``make signoff`` at 9429407 (top route 6 on lane route 4), the
+figures that its sign-off run had recorded, and the lane's passing report from
+the same run. It fails on mutants alone:
+
+.. code-block:: text
+
+   FAIL  mutants      1 of 2 items passed, 1244 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent, 1 set aside)
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF FAIL aw_top (not signed off): 30 passed; failed: mutants; not applicable: frozen, rebuilt, faults
+
+Every other check passes at the release bars, DRC (main deck, no marker) and
+LVS (12 of 12) included. The design's own bench catches 25 of 30 mutants of
+the default draw, one short of the bar of 26, and all 20 in control logic.
+The survivors are the five that `Mutants by the design's own bench
+<mutants_release.rst>`__ discusses: an inverted clock on one output row
+buffer register of lane 2 (9), lane 1's read-data register of bank 3 loading
+in every cycle (18), lane 1's reset synchronizer left without reset (21), the
+coefficient memory reading on a write (24) and lane 3 writing its even-row
+banks in every station cycle (30). None of them changes a port in any run
+that the specification allows, and the RTL was not changed for them. The top
+is therefore not released at the release bars, although its whole sign-off
+run passes.
+
 Lane, earlier
 -------------
 
