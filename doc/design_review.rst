@@ -380,12 +380,16 @@ Findings
      - Its incremental detailed route stops with DRT-1010 on non-orthogonal
        kept wires where the router's own wires meet the banks' Metal2 pins off
        the track grid, and at an east port.
-     - The stage runs by default and passes a clean lane through. Its patch
-       path still stops with DRT-1010, because the banks' 2,752 Metal2 pin
-       shapes lie on 164 different offsets from the track grid, so no bank
-       placement puts them all on tracks. Open.
-     - ``make lane-eco`` on lane route 4 (nothing to mend) and two forced
-       patches on a copy of it (run record *Lane route 4*, section ECO stage)
+     - The stage runs by default and passes a clean lane through. The banks'
+       2,752 Metal2 pin shapes lie on 164 different offsets from the track
+       grid, so no bank placement puts them all on tracks. The patch path
+       therefore keeps no wire: it drops every signal wire and routes the
+       lane anew from a full global route.
+     - ``make lane-eco`` on the rebuilt lane (nothing to mend), and a forced
+       patch of 6 delay cells on a copy of it with no DRT-1010, 0 router
+       violations and sign-off's timing and layout checks passing (run
+       record *Lane ECO, patch path with a full route*). DRC and LVS of a
+       patched lane were not run.
    * - 30
      - Hold misses at the fast corner
      - moderate

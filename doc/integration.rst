@@ -346,14 +346,15 @@ The open items are:
   counts 134,776 cells over both levels, buffers and ties aside.
 - The design's own testbench catches 25 of 30 mutants at the top with the
   mutant check's default draw (83.3% in the top's sign-off run in
-  ``make signoff``), one short of the bar of 26, so a release of the top will
-  fail its mutant check (*Mutants by the design's own bench*). With the extra
+  ``make signoff``), one short of the bar of 26, so the top's release run
+  fails its mutant check (*Mutants by the design's own bench*). With the extra
   bench the top's sign-off run catches 30 of 30.
-- The patch path of the lane's ECO stage stops with DRT-1010 (a non-orthogonal
-  wire) at the south banks' Metal2 pin edge (*Lane route 4*, section ECO
-  stage). Lane route 4 needs no patch, so the stage passes it through
-  unchanged. A later change to the lane is made by routing it again from its
-  clock tree.
+- The lane's ECO stage passes the released lane through unchanged, since it
+  needs no patch. A patch drops every wire and routes the lane anew, because
+  kept wires at the banks' off-grid pins stopped the incremental route
+  (DRT-1010). A forced patch of 6 delay cells routed clean, but setup at slow
+  fell from +0.269 to +0.107 ns in sign-off's figures, and DRC and LVS of a
+  patched lane were not run (*Lane ECO, patch path with a full route*).
 - The kit's extra DRC rules are left out at both levels, as the sign-off
   configuration leaves them out in a design of over 10,000 cells. Both levels
   pass the main deck with no marker in ``make signoff``.

@@ -456,6 +456,16 @@ finish in this pass.
      - 0 router violations, 0 antenna violations
      - 225,016 um2 (21.1%), 14,655 cells, 4.12% hold buffers
      - `Top route 6 <top_route_6.rst>`__
+   * - Lane ECO trial, patch path with a full route (hold target 0.06 ns)
+     - aw_lane
+     - ECO on a copy of the rebuilt lane, sign-off's timing and layout checks
+     - +0.068 ns (flow), +0.107 ns (sign-off)
+     - 0 ns
+     - +0.057 ns
+     - 0
+     - 0 router violations, 0 antenna violations; DRC and LVS not run
+     - 6 delay cells added
+     - `Lane ECO, patch path with a full route <lane_eco_reroute.rst>`__
    * - Lane sign-off, make signoff from a clean checkout (9429407)
      - aw_lane
      - rebuilt to GDS, whole sign-off, PASS (29 checks)

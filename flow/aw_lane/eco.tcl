@@ -88,9 +88,11 @@ foreach bank {0_0 0_1 1_0 1_1} {
     lappend needs "bank $bank on a gated clock"
   }
 }
-foreach {label figure} [list "setup at slow" [lindex $before 0] "hold at slow" [lindex $before 2] \
-                          "setup at fast" [lindex $before 4] "hold at fast" [lindex $before 6]] {
-  if {$figure < 0.0} {
+# ECO_HOLD_TARGET raises the hold target above zero, to try the patch path on a clean lane.
+set hold_target [expr {[info exists ::env(ECO_HOLD_TARGET)] ? $::env(ECO_HOLD_TARGET) : 0.0}]
+foreach {label figure target} [list "setup at slow" [lindex $before 0] 0.0 "hold at slow" [lindex $before 2] $hold_target \
+                                 "setup at fast" [lindex $before 4] 0.0 "hold at fast" [lindex $before 6] $hold_target] {
+  if {$figure < $target} {
     lappend needs [format "%s %.3f ns" $label $figure]
   }
 }
@@ -99,8 +101,7 @@ foreach label {slew capacitance fanout} count [lrange $before 8 10] {
     lappend needs "$count $label misses"
   }
 }
-# ECO_APPLY=0 passes the lane through too: the incremental route stops with DRT-1010 on kept
-# wires that meet the banks' pins off the track grid (lane route 3).
+# ECO_APPLY=0 passes the lane through too, and reports what the patch would mend.
 if {![llength $needs] || !$::env(ECO_APPLY)} {
   foreach suffix {odb def v spef _slow.spef _fast.spef} {
     set dot [expr {[string index $suffix 0] eq "_" ? "" : "."}]
@@ -172,7 +173,7 @@ repair_timing -setup -setup_margin 0.05 -skip_buffering -skip_buffer_removal -sk
 # Mend hold with delay cells in front of the endpoints, in two rounds. The resizer's own hold and
 # slew repair is left out, because with incremental routing started it reads each net that it
 # changes from global routes that do not exist yet (RSZ-0074).
-set delay_cells [insert_hold_delay_cells 0.03 0.3 hold_eco]
+set delay_cells [insert_hold_delay_cells [expr {max(0.03, $hold_target)}] 0.3 hold_eco]
 incr delay_cells [insert_hold_delay_cells 0.0 0.3 hold_eco_2]
 
 # Legalize new and resized cells only, with every other cell locked where it stands.
@@ -222,7 +223,7 @@ dict for {name cell} $old_cells {
 }
 puts "Cells added $added, removed $removed, resized $resized, moved $moved"
 
-# Drop the wires of every net whose pins changed or moved, so that the router builds them anew.
+# note every net whose pins changed or moved
 set touched_nets [dict create]
 foreach inst $touched_cells {
   foreach iterm [$inst getITerms] {
@@ -241,19 +242,34 @@ foreach net [$block getNets] {
     dict set touched_nets $name $net
   }
 }
+puts "Nets touched [dict size $touched_nets]"
+
+# Drop every signal wire and route the lane anew from a full global route. Kept wires end in the
+# router's own patches at the banks' pins, which lie off the track grid, and an incremental
+# detailed route rejects them (DRT-1010, lane route 4).
+global_route -end_incremental
 set unwired 0
-dict for {name net} $touched_nets {
+foreach net [$block getNets] {
   set wire [$net getWire]
-  if {$wire ne "NULL"} {
+  if {![$net isSpecial] && $wire ne "NULL"} {
     odb::dbWire_destroy $wire
     incr unwired
   }
 }
-puts "Nets touched [dict size $touched_nets], wires dropped $unwired"
+puts "Wires dropped $unwired"
+utl::teeStringBegin
+global_route -congestion_iterations 50 -verbose -congestion_report_file $scratch/7_eco_congestion.rpt
+set route_messages [utl::teeStringEnd]
+if {![regexp {\nTotal\s+(\d+)\s+(\d+)\s+([\d.]+)%\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)} $route_messages \
+  -> resource demand usage horizontal vertical overflow]} {
+  error "global_route printed no congestion table"
+}
+if {$overflow > 0} {
+  error "global route overflows by $overflow, see $scratch/7_eco_congestion.rpt"
+}
 
-# Route the touched nets globally, then in detail around the kept wires, and repair what antennas
-# the new routes break.
-global_route -end_incremental -verbose -congestion_report_file $scratch/7_eco_congestion.rpt
+# route in detail and repair what antennas the new routes break
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 40
 check_placement -verbose
 detailed_route -output_drc $reports/7_eco_drc.rpt -verbose 1
 for {set round 1} {$round <= 2 && [check_antennas]} {incr round} {
@@ -313,7 +329,7 @@ lappend lines \
   "router violations: $router_violations" \
   "antenna violations: $antenna_nets nets" \
   "cells added $added, removed $removed, resized $resized, moved $moved" \
-  "nets rerouted: [dict size $touched_nets]"
+  "nets touched: [dict size $touched_nets], every signal net routed anew"
 set summary [open $reports/7_eco_summary.txt w]
 puts $summary [join $lines \n]
 close $summary
