@@ -257,3 +257,22 @@ utilization alone. The lane read 59.5% on its routed database against the
 was given. It now takes the starting figure from the floorplan's database
 (51.9% for the lane). The top's 18.2% at the floorplan stays a listed miss.
 ``make signoff`` therefore ended with an error.
+
+Second make signoff, after the floorplan check's fix
+----------------------------------------------------
+
+``make signoff`` ran again from a clean checkout of commit af21010, which
+adds the floorplan check's starting utilization and the bench's 1 ns reset
+pulse to 9429407, in 76 minutes with 6 jobs for each sign-off run. Both
+levels rebuilt to the same figures and pass again:
+
+.. code-block:: text
+
+   SIGNOFF PASS aw_lane: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS aw_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+The recorded figures equal those of the first run, line for line. ``xsim``,
+``scan-sim``, ``hold-check`` and ``flat-timing`` pass, and the floorplan check
+passes at the lane (51.9% at the floorplan). It fails at the top on
+utilization alone (18.2% against 52%), the listed miss, so the target again
+ended with an error.
