@@ -496,6 +496,16 @@ finish in this pass.
      - 0 markers
      - 732,446 um2 (59.5%)
      - `Release runs <release.rst>`__
+   * - Lane release run (e22b76e)
+     - aw_lane
+     - release, PASS (30 checks), own bench 27 of 30 mutants
+     - +0.269 ns
+     - 0 ns
+     - +0.047 ns
+     - 0
+     - 0 markers
+     - 732,446 um2 (59.5%)
+     - `Release runs <release.rst>`__
    * - Top release run (dcdaed9)
      - aw_top
      - release, FAIL on mutants alone (own bench 25 of 30 against 26), 30 checks pass

@@ -9,6 +9,17 @@ commit named below, on the same databases as its whole run.
 Lane, release 1.0
 -----------------
 
+The lane's release run was repeated in the clean checkout of commit e22b76e,
+on the databases that its own ``make signoff`` had just built and the figures
+that it had recorded (4 jobs). It passes all 30 checks, with the figures of
+the runs below:
+
+.. code-block:: text
+
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS aw_lane: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+
 The lane's release run at commit dcdaed9 (4 jobs, 23 minutes) read the
 databases that ``make signoff`` had built from a clean checkout of commit
 9429407, and the figures that its sign-off run had recorded. The rebuilt lane

@@ -6,7 +6,7 @@ Madura-AW sits between the rasterizer and the blanker driver of one 1,024-beamle
 
 ## Targets and results
 
-The figures come from `make signoff` on a clean checkout of commit 9429407, which rebuilt both levels from an empty build folder (lane route 4 and top route 6, stage for stage), signed off both and ran the project's checks. Its sign-off figures are in `runs/signoff.csv`, and the release runs read the same databases.
+The figures come from `make signoff` on a clean checkout of commit e22b76e, which rebuilt both levels from an empty build folder (lane route 4 and top route 6, stage for stage), signed off both and ran the project's checks. Two earlier runs of `make signoff`, at 9429407 and af21010, gave the same figures. The sign-off figures are in `runs/signoff.csv`, and the release runs read the databases of these runs.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -39,9 +39,9 @@ The RTL is frozen. A later change to it needs a reason from a report, a review f
 
 ## Status
 
-Both levels pass sign-off. `make signoff` on a clean checkout of commit 9429407 gave `SIGNOFF PASS` at `aw_lane` (29 checks) and at `aw_top` (30 checks, including LVS with the lane's inside and the levels check on the lane's passing run), and `xsim`, `scan-sim`, `hold-check` and `flat-timing` passed on the same databases. The floorplan check failed on utilization at both levels in that run, so the target ended with an error. At the lane it measured the routed database (59.5%) rather than the starting utilization; it now reads the floorplan's database and gives 51.9%. At the top the 18.2% is a listed miss, below.
+Both levels pass sign-off, but the design is not signed off. `make signoff` on a clean checkout of commit e22b76e gave `SIGNOFF PASS` at `aw_lane` (29 checks) and at `aw_top` (30 checks, including LVS with the lane's inside and the levels check on the lane's passing run), and `xsim`, `scan-sim`, `hold-check`, `flat-timing` and the lane's floorplan check passed on the same databases. The top's floorplan check fails on its starting utilization (18.2% against 52%), a listed miss, so the target ends with an error. `make handoff` then wrote the hand-off views from the same databases, and the merged GDS passed its check.
 
-The release runs read the same databases at commit dcdaed9. The lane's passes all 30 checks at the release bars. The top's fails on one check, mutants: at a release only the design's own bench counts, and it catches 25 of 30 against the bar of 26, while every other check passes (runs/release.rst). The design is therefore signed off at both levels in its whole runs, but not at the release bars, and the top's starting utilization stays a listed miss.
+Release 1.0 is tagged `v1.0`. Its release runs read the databases of `make signoff`. The lane's passes all 30 checks at the release bars. The top's fails on one check, mutants: at a release only the design's own bench counts, and it catches 25 of 30 against the bar of 26, while every other check passes (runs/release.rst). The top is therefore not signed off at the release bars.
 
 Open (see `signoff/pending`):
 
