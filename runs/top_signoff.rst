@@ -276,3 +276,29 @@ The recorded figures equal those of the first run, line for line. ``xsim``,
 passes at the lane (51.9% at the floorplan). It fails at the top on
 utilization alone (18.2% against 52%), the listed miss, so the target again
 ended with an error.
+
+Third make signoff, the release's
+---------------------------------
+
+``make signoff SIGNOFF_ARGS=--record SIGNOFF_JOBS=7`` ran once more from a
+clean checkout of commit e22b76e, which adds the ECO stage's full route for
+a patch, in 99 minutes. The ECO stage passed the lane through unchanged, and
+both levels rebuilt to the same figures and pass:
+
+.. code-block:: text
+
+   SIGNOFF PASS aw_lane: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS aw_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+   FLAT TIMING PASS
+   check_floorplan: MISS utilization: 18.2% of the core outside the lanes at the floorplan, plan 52% within 5 points
+
+The recorded figures again equal those of the first run. ``xsim``,
+``scan-sim``, ``hold-check``, ``flat-timing`` and the lane's floorplan check
+pass; the top's floorplan check fails on utilization alone, the listed miss.
+``make handoff`` then ran in the same checkout and passed, with the merged
+GDS's check:
+
+.. code-block:: text
+
+   GDS CHECK PASS
+   handoff: views written under build/handoff
