@@ -506,6 +506,16 @@ finish in this pass.
      - 0 markers
      - 732,446 um2 (59.5%)
      - `Release runs <release.rst>`__
+   * - Top release run (e22b76e)
+     - aw_top
+     - release, FAIL on mutants alone (own bench 25 of 30 against 26), 30 checks pass
+     - +0.675 ns
+     - 0 ns
+     - +0.036 ns
+     - 0
+     - 0 markers
+     - 225,016 um2 (21.1%), 14,655 cells
+     - `Release runs <release.rst>`__
    * - Top release run (dcdaed9)
      - aw_top
      - release, FAIL on mutants alone (own bench 25 of 30 against 26), 30 checks pass

@@ -43,6 +43,18 @@ cells.
 Top, release 1.0
 ----------------
 
+The top's release run was repeated in the clean checkout of commit e22b76e,
+on the databases that its own ``make signoff`` had just built (8 jobs), with
+the same outcome as the run below:
+
+.. code-block:: text
+
+   FAIL  mutants      1 of 2 items passed
+           fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent, 1 set aside)
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF FAIL aw_top (not signed off): 30 passed; failed: mutants; not applicable: frozen, rebuilt, faults
+
+
 The top's release run at commit dcdaed9 (6 jobs, 26 minutes) read the same
 databases of ``make signoff`` at 9429407 (top route 6 on lane route 4), the
 figures that its sign-off run had recorded, and the lane's passing report from
