@@ -388,8 +388,8 @@ Findings
      - ``make lane-eco`` on the rebuilt lane (nothing to mend), and a forced
        patch of 6 delay cells on a copy of it with no DRT-1010, 0 router
        violations and sign-off's timing and layout checks passing (run
-       record *Lane ECO, patch path with a full route*). DRC and LVS of a
-       patched lane were not run.
+       record *Lane ECO, patch path with a full route*), and sign-off's
+       DRC (main deck) and LVS passing on its GDS.
    * - 30
      - Hold misses at the fast corner
      - moderate

@@ -353,8 +353,8 @@ The open items are:
   needs no patch. A patch drops every wire and routes the lane anew, because
   kept wires at the banks' off-grid pins stopped the incremental route
   (DRT-1010). A forced patch of 6 delay cells routed clean, but setup at slow
-  fell from +0.269 to +0.107 ns in sign-off's figures, and DRC and LVS of a
-  patched lane were not run (*Lane ECO, patch path with a full route*).
+  fell from +0.269 to +0.107 ns in sign-off's figures. Sign-off's DRC (main
+  deck) and LVS passed on the patched lane (*Lane ECO, patch path with a full route*).
 - The kit's extra DRC rules are left out at both levels, as the sign-off
   configuration leaves them out in a design of over 10,000 cells. Both levels
   pass the main deck with no marker in ``make signoff``.

@@ -354,7 +354,7 @@ With ``LANE_COLUMNS`` at 4 the block comes to
    4 x 31,697 + 8,394 = 135,182 cells without buffers (flow's count)
    4 x 21,800 + 7,225 = about 94,400 cells (plain Yosys count)
 
-and 19 memories, against the requirements' figure of about 81,000 cells. The
+and 19 memories, against the specification's figure of about 81,000 cells. The
 difference is not closed by changing the function. At 2 the lanes give 8
 pixels a cycle, half the required throughput. At 8 they give no more than the
 16 pixels a cycle that raster in delivers, and the two-word window covers a
@@ -448,7 +448,7 @@ Utilization of the top. The area outside the lanes is the die less the four
 lanes, 9,905,626 - 7,610,561 = 2,295,065 um2. The top's synthesized cells
 (160,300 um2) and its memories (249,079 um2) fill 17.8% of it at the
 floorplan. This is against about 30% in the first plan and 52% in the
-requirements. A full-width strip at 52% would be only about 136 um tall, less
+specification. A full-width strip at 52% would be only about 136 um tall, less
 than the coefficient memory, so the top cannot reach 52%. It falls below the
 plan's 30% for three reasons:
 

@@ -463,7 +463,7 @@ finish in this pass.
      - 0 ns
      - +0.057 ns
      - 0
-     - 0 router violations, 0 antenna violations; DRC and LVS not run
+     - 0 router violations, 0 antenna violations; DRC (main deck) and LVS pass
      - 6 delay cells added
      - `Lane ECO, patch path with a full route <lane_eco_reroute.rst>`__
    * - Lane sign-off, make signoff from a clean checkout (9429407)

@@ -71,6 +71,26 @@ setup at slow fell from +0.269 to +0.107 ns in sign-off's figures, though no
 path touched by the patch was near its limit. The stage times the result
 and reports it, but nothing stops it from accepting a route that is worse
 than the one it started from. The full route takes about as long as the route
-stage. No GDS was written for the patched copy, so DRC and LVS were not run
-on it. The lanes of the released design need no patch, and the stage passes
+stage. The lanes of the released design need no patch, and the stage passes
 them through unchanged.
+
+DRC and LVS of the patched copy
+-------------------------------
+
+A GDS of the patched copy was later streamed as the lane's GDS stage streams
+it (``make lane-gds-stream LANE_BUILD=`` the copy's folder), and sign-off's
+DRC and LVS ran on it (``--only drc,lvs``, 4 jobs, with ``-D lane`` at the
+copy). Both pass:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 833 s
+           note: the kit's extra rules were not run: decks.extra_rules is false in a design of over 10,000 cells
+           note: density was not checked
+   PASS  lvs          10 of 10 items passed, 1099 s
+   SIGNOFF PARTIAL aw_lane (not signed off): 2 passed
+
+So the patch path gives a layout that passes the main deck and LVS as well as
+the timing and layout checks above. The kit's extra rules and density were
+not checked on it, as on the released lane. The patched copy was not put
+through a whole sign-off run, and the top was not built on it.

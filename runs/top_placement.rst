@@ -100,7 +100,7 @@ Utilization
 
 The top's cells and memories fill (172,201 + 249,079) / 2,129,652 = 19.8% of
 the area outside the lanes. The first plan expected about 30%, and the
-requirements ask for 52% at both levels.
+specification asks for 52% at both levels.
 
 ==========================================  ======================  ======================
 Figure                                      First plan              Top placement

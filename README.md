@@ -47,8 +47,8 @@ Open (see `signoff/pending`):
 
 - At a release only the design's own bench counts for mutants. It catches 25 of 30 at the top with the default draw, one short of the bar of 26, and 28 of 30 with seed 7. Two rounds of bench changes, the second with a 1 ns reset pulse between two clock edges, did not catch the five survivors, and each was shown by hand to change no port in any run that the specification allows (runs/mutants_release.rst). The RTL was not changed for them.
 - The top fills 18.2% of its area outside the lanes at the floorplan (21.1% routed) against the required 52%, because the strip's height is set by the coefficient memory. The floorplan check fails on it, so `make signoff` ends with an error.
-- The block comes to about 135,000 cells against the requirements' 81,000, at the only setting of `LANE_COLUMNS` (4) that gives 16 pixels a cycle. See the Sizes and cell counts section of the plan.
-- The lane's ECO stage runs by default and passes a clean lane through. Its patch path now routes every net anew, because kept wires at the banks' off-grid pins stopped the incremental route (DRT-1010). A forced patch on a copy of the lane routed clean and passed sign-off's timing and layout checks, but its setup margin fell from +0.269 to +0.107 ns with the new routes, and DRC and LVS of a patched lane were not run (runs/lane_eco_reroute.rst).
+- The block comes to about 135,000 cells against the specification's 81,000, at the only setting of `LANE_COLUMNS` (4) that gives 16 pixels a cycle. See the Sizes and cell counts section of the plan.
+- The lane's ECO stage runs by default and passes a clean lane through. Its patch path now routes every net anew, because kept wires at the banks' off-grid pins stopped the incremental route (DRT-1010). A forced patch on a copy of the lane routed clean and passed sign-off's timing and layout checks, but its setup margin fell from +0.269 to +0.107 ns with the new routes, while sign-off's DRC (main deck) and LVS passed on it (runs/lane_eco_reroute.rst).
 - The kit's extra DRC rules are left out of both levels' sign-off, as a release leaves them out above 10,000 cells.
 
 ## Building
