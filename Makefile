@@ -223,7 +223,7 @@ signoff:
 	$(PYTHON) scripts/power_sources.py --check build/aw_top/6_final.odb || status=1; \
 	signoff run signoff/aw_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/aw_top \
 	  > build/signoff/aw_top.log 2>&1 & top=$$!; \
-	for check in xsim scan-sim hold-check flat-timing; do \
+	for check in xsim scan-sim hold-check flat-timing antenna-check; do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	$(PYTHON) scripts/check_floorplan.py lane $(LANE_BUILD)/7_eco.odb --start $(LANE_BUILD)/2_floorplan.odb || status=1; \

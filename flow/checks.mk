@@ -64,3 +64,22 @@ hold-check:
 	test -n "$(CHECKS_LANE_DB)" || (echo "hold-check: FAIL, no placed aw_lane database"; false)
 	test -n "$(CHECKS_TOP_DB)" || (echo "hold-check: FAIL, no placed aw_top database"; false)
 	$(CHECKS_OPENROAD) -python scripts/hold_buffers.py $(CHECKS_LANE_DB) $(CHECKS_TOP_DB)
+
+# Antenna check with diodes counted by layer
+#
+# The top sees each lane through an abstract without antenna values, and the kit's deck counts a
+# diode for every layer of a net once any layer joins it. This check runs a copy of the kit's deck
+# that counts a diode only from the layer that joins it, on the merged GDS of the hand-off, where
+# the top's wires reach the lanes' gates. It takes about half an hour.
+
+ANTENNA_GDS ?= $(HANDOFF_MERGED)
+ANTENNA_THREADS ?= 4
+
+.PHONY: antenna-check antenna-selftest
+
+antenna-check: handoff-gds
+	$(PYTHON_EXE) scripts/antenna_strict.py $(ANTENNA_GDS) --top-cell aw_top --work $(CHECKS_BUILD)/antenna \
+	  --threads $(ANTENNA_THREADS)
+
+antenna-selftest:
+	$(PYTHON_EXE) tests/antenna/selftest.py --work $(CHECKS_BUILD)/antenna_selftest

@@ -40,6 +40,33 @@ foreach inst [$block getInsts] {
     }
   }
 }
+
+# The memories' LEFs give each input a cumulative ratio of its own inside the macro (70 on the
+# address pins), which OpenROAD's antenna checker leaves out and the kit's deck counts. Top route 6
+# passed the checker at 160 on a coefficient memory address net that the deck, with its diode
+# counted from the layer that joins it, read at 230 against 200. Guard every memory input that
+# logic drives, ties aside.
+foreach inst [$block getInsts] {
+  if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![$iterm isInputSignal] || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set tied 0
+    foreach driver [$net getITerms] {
+      if {[$driver isOutputSignal] && [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
+        set tied 1
+      }
+    }
+    if {!$tied} {
+      dict set guarded [$inst getName]/[[$iterm getMTerm] getName] [list $net [$iterm getAvgXY]]
+    }
+  }
+}
+
 set count 0
 dict for {pin entry} $guarded {
   lassign $entry net xy
@@ -50,7 +77,7 @@ dict for {pin entry} $guarded {
   $diode setPlacementStatus PLACED
   incr count
 }
-puts "Lane boundary diodes: $count"
+puts "Lane boundary and memory input diodes: $count"
 detailed_placement
 global_connect
 check_placement -verbose
@@ -76,7 +103,7 @@ report_checks -path_delay max -scenes slow -group_path_count 10 -fields {slew ca
 report_checks -path_delay min -scenes fast -group_path_count 10 -format end -digits 3 \
   > $reports/6_global_route_hold.rpt
 set lines [list \
-  "lane boundary diodes: $count" \
+  "lane boundary and memory input diodes: $count" \
   "global route: usage $usage%, overflow $overflow (horizontal $horizontal, vertical $vertical)"]
 foreach scene {slow fast} {
   foreach side {max min} check {setup hold} {
