@@ -14,12 +14,13 @@ recorded.
 The lane's area includes its four banks. The top's area is its own cells,
 without the memories and lanes. The top's runs up to its placement rest on an
 abstract and timing views of the placed lane, so their timing figures are
-estimates. Its clock tree and route use the routed lane's own views. Both
-flows extract one nominal set of parasitics for both corners, so fast-corner
-figures after routing are estimates. The DRC column gives the router's
-violations. The sign-off deck's DRC count is known only for the lane's main
-deck (no marker), because the extra rules and the top's DRC and LVS did not
-finish in this pass.
+estimates. Its clock tree and route use the routed lane's own views. The
+first routes of each level (*Lane route* and *Top route*) extracted one
+nominal set of parasitics for both corners, so their fast-corner figures are
+estimates. From lane route 2 and top route 2 on, the flows scale the
+extraction by corner as sign-off does. The DRC column gives the router's violations for flow runs and
+the main deck's markers for sign-off runs. The kit's extra DRC rules were
+left out of every sign-off run.
 
 .. list-table::
    :header-rows: 1
@@ -456,6 +457,16 @@ finish in this pass.
      - 0 router violations, 0 antenna violations
      - 225,016 um2 (21.1%), 14,655 cells, 4.12% hold buffers
      - `Top route 6 <top_route_6.rst>`__
+   * - Top route 7 (a diode beside every memory input)
+     - aw_top
+     - route to GDS on top route 6's tree and lane route 4's views, antenna check on the merged GDS
+     - +0.641 ns (flow, test ports held)
+     - 0 ns
+     - +0.200 ns slow, +0.072 ns fast
+     - 0
+     - 0 router violations, 0 antenna violations; antenna check 0 markers (10 on top route 6)
+     - 227,156 um2 (21.2%), 14,999 cells
+     - `Top route 7 <top_route_7.rst>`__
    * - Lane ECO trial, patch path with a full route (hold target 0.06 ns)
      - aw_lane
      - ECO on a copy of the rebuilt lane, sign-off's timing and layout checks

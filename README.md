@@ -59,12 +59,14 @@ You need the tools below on the path, with `FLOW_HOME` set to OpenROAD-flow-scri
 |---|---|
 | `make` | builds the lane through routing, its post-route ECO stage (which passes a clean lane through, and with `LANE_ECO_APPLY=0` always; a patch routes the lane anew), GDS, LEF and Liberty, and the top through routing and GDS, under `build/` |
 | `make ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks on the top, the lane through placement with its floorplan check, and `signoff run --early` on the placed lane and the synthesized top |
-| `make signoff` | builds both levels, runs the sign-off command on the lane beside the top's build and then on the top beside the project's checks (`xsim`, `scan-sim`, `hold-check`, `flat-timing` and the floorplan check on both routed databases); it takes hours and fails if any step fails |
+| `make signoff` | builds both levels, runs the sign-off command on the lane beside the top's build and then on the top beside the project's checks (`xsim`, `scan-sim`, `hold-check`, `flat-timing`, `antenna-check` and the floorplan check on both routed databases); it takes hours and fails if any step fails |
 | `make flat-timing` | times the top and its four lanes flat, once the routed views exist |
 | `make xsim`, `make scan-sim`, `make hold-check` | the four-state simulation, the scan shift simulation through all 11 chains and the hold-buffer share |
 | `make handoff` | writes the hand-off views of both levels (GDS, LEF, Liberty, netlist, SPEF and SDC) under `build/handoff/` from the routed databases, and checks the merged GDS |
 | `make bus-plan` | writes the bus plan table, `doc/bus_plan.csv`, from the routed databases and the last flat timing run |
 | `make handoff-selftest` | runs the GDS merge and its check on small good and bad layouts |
+| `make antenna-check` | runs the kit's antenna deck, with each diode counted only from the layer that joins it, on the merged GDS (about 35 minutes) |
+| `make antenna-selftest` | runs that check on small good and bad layouts |
 
 `.ci/run` installs `make` and `time` and calls `make ci`. A stage runs only when the content of its inputs has changed. Set `NUM_CORES` and `LANE_THREADS` to the threads you can spare.
 
