@@ -155,8 +155,8 @@ Findings
      - Registers on port paths are held within 0.3 ns of their clock's mean
        arrival at both corners.
      - The clocks check of both levels' sign-off runs in make signoff (port
-       skew 0.138 ns at the top and 0.133 ns in the lane), and flat timing
-       in the same run (port registers 0.178 ns apart, within 0.123 ns of
+       skew 0.142 ns at the top and 0.133 ns in the lane), and flat timing
+       in the same run (port registers 0.180 ns apart, within 0.120 ns of
        their mean at slow)
    * - 11
      - The top can't reach 52% utilization

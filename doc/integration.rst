@@ -9,8 +9,8 @@ mark port, APB port, scan ports and supplies. The signals and registers are
 specified in the *Madura-AW interface*, and the floorplan, clocking and
 budgets in the *Madura-AW alignment warper: design plan*.
 
-The figures in these notes come from ``make signoff`` at commit 9429407,
-which rebuilt lane route 4 and top route 6 from a clean checkout, ran the
+The figures in these notes come from ``make signoff`` at commit a84b41d,
+which rebuilt lane route 4 and top route 7 from a clean checkout, ran the
 sign-off command on both levels and timed the whole block flat. Each figure
 names the run record that holds it. The block is 6,376.00 x 1,553.58 um
 (4.10:1), and each lane 1,544.00 x 1,232.28 um, as both levels' sign-off runs
@@ -23,7 +23,7 @@ Outline and pins
 The block's abstract blocks every layer from Metal1 to TopMetal2 over its
 outline, so chip routing must go around it. Its signal pins are on three
 edges. The south edge has none. The positions below were read from the
-top's abstract, which ``make handoff`` wrote from top route 6 in the build of
+top's abstract, which ``make handoff`` wrote from top route 7 in the build of
 ``make signoff``.
 
 ==============  =====  =========  ================================================
@@ -63,24 +63,24 @@ the slow corner. The arrivals after the ``clk`` pin at the slow corner are:
 =====================================  ==========================  ==============================
 Pins                                   Arrival                     Run record
 =====================================  ==========================  ==============================
-Lane clk pins, midpoint                2.471 to 2.581 ns           *Top route 6*
-Top memory clock pins, midpoint        4.016 to 4.103 ns           *Top route 6*
-Top port registers, midpoint           4.316 to 4.494 ns,          *Top route 6*
-                                       mean 4.371 ns
-Top flops, mean and skew               4.454 ns, skew 0.253 ns     *Top sign-off*, make signoff
-Port registers, spread and             0.178 ns apart, within      *Flat timing*, top route 6
-offset from their mean                 0.123 ns of the mean        on lane route 4
-Latest flop or memory clock pin,       4.872 ns                    *Flat timing*, top route 6
+Lane clk pins, midpoint                2.496 to 2.596 ns           *Top route 7*
+Top memory clock pins, midpoint        4.033 to 4.118 ns           *Top route 7*
+Top port registers, midpoint           4.329 to 4.509 ns,          *Top route 7*
+                                       mean 4.389 ns
+Top flops, mean and skew               4.471 ns, skew 0.297 ns     *Top sign-off*, make signoff
+Port registers, spread and             0.180 ns apart, within      *Flat timing*, top route 7
+offset from their mean                 0.120 ns of the mean        on lane route 4
+Latest flop or memory clock pin,       4.891 ns                    *Flat timing*, top route 7
 late and derated                                                   on lane route 4
 =====================================  ==========================  ==============================
 
-The midpoint arrivals are those of the final stage of top route 6 as
+The midpoint arrivals are those of the final stage of top route 7 as
 ``make signoff`` rebuilt it, and the flat timing figures come from the flat
-timing run in the same ``make signoff`` (*Flat timing*, section Top route 6 on
+timing run in the same ``make signoff`` (*Flat timing*, section Top route 7 on
 lane route 4, from make signoff). At the fast corner the port registers are
-0.080 ns apart, within 0.055 ns of their mean, and the latest clock pin is
-reached at 2.156 ns. The top's sign-off run places its port registers within
-0.138 ns of the mean of all its flops. Inside the lane, its sign-off run in
+0.089 ns apart, within 0.056 ns of their mean, and the latest clock pin is
+reached at 2.174 ns. The top's sign-off run places its port registers within
+0.142 ns of the mean of all its flops. Inside the lane, its sign-off run in
 ``make signoff`` reports a clock latency of 2.112 ns (*Lane sign-off*). The
 specification allows 5.1 ns of insertion and 0.8 ns of spread.
 
@@ -156,8 +156,8 @@ Each lane, chains 0 and 1   2,456 and 2,457
 Top, chains 8, 9 and 10     621, 622 and 96
 ==========================  ====================
 
-In ``make signoff`` at commit 9429407, ``make scan-sim`` read these lengths
-from the routed netlists of lane route 4 and top route 6 and shifted through
+In ``make signoff`` at commit a84b41d, ``make scan-sim`` read these lengths
+from the routed netlists of lane route 4 and top route 7 and shifted through
 all 11 chains of the whole block with no mismatch (*Top sign-off*, section
 Whole run from make signoff).
 
@@ -191,7 +191,7 @@ sign-off*, sections on the whole run from make signoff):
 Level  VDD               VSS               Supplies in the run
 =====  ================  ================  ====================================
 Lane   0.069% (0.83 mV)  0.062% (0.74 mV)  the lane's TopMetal1 supply pins
-Top    0.073% (0.88 mV)  0.077% (0.93 mV)  806 VDD and 800 VSS points on the
+Top    0.073% (0.88 mV)  0.077% (0.92 mV)  806 VDD and 800 VSS points on the
                                            TopMetal2 straps, every 200 um
 =====  ================  ================  ====================================
 
@@ -200,7 +200,7 @@ top's feed points follow the design plan (section Power). If your grid feeds
 the straps at other points, check the drop again with those points.
 
 The workload run of the testbench gives the power at the typical corner. The
-top's sign-off run reports 107.32 mW for the whole block, of which 94.10 mW is
+top's sign-off run reports 107.33 mW for the whole block, of which 94.10 mW is
 in the lanes and memories, and the lane's sign-off run 23.50 mW for one lane.
 
 Keep-outs and layers
@@ -265,8 +265,8 @@ Bus plan     both   doc/bus_plan.csv, in the repository            make bus-plan
 Flat timing  both   build/flat/final/flat_timing.rpt               make flat-timing
 ===========  =====  =============================================  ==========================
 
-In the build of ``make signoff`` at commit 9429407, ``make handoff`` wrote
-every view above from lane route 4 and top route 6, and the merged GDS passed
+In the build of ``make signoff`` at commit a84b41d, ``make handoff`` wrote
+every view above from lane route 4 and top route 7, and the merged GDS passed
 its check.
 
 The merged GDS holds the whole layout under one top cell, ``aw_top``, with the
@@ -286,7 +286,7 @@ feedthrough ports and their layer, the repeaters and other cells, the routed
 wire by layer, the register stages, and each hop's setup and hold slack from
 the last flat timing run, which must be newer than both databases. It fails
 unless the beats of every lane pass the same number of register stages. On
-lane route 4 and top route 6 from ``make signoff`` it passes (design plan,
+lane route 4 and top route 7 from ``make signoff`` it passes (design plan,
 section Bus plan).
 
 The lane's LEF and Liberty are the files that the top was built and signed
@@ -313,8 +313,8 @@ inputs.
 Sign-off status
 ---------------
 
-Both levels pass sign-off in ``make signoff`` at commit 9429407. From a clean
-checkout it rebuilt lane route 4 and top route 6, and the sign-off command
+Both levels pass sign-off in ``make signoff`` at commit a84b41d. From a clean
+checkout it rebuilt lane route 4 and top route 7, and the sign-off command
 gave ``SIGNOFF PASS`` for the lane with 29 checks and for the top with 30.
 The top's levels check read the lane's passing report, and its LVS passed 12
 of 12 (*Lane sign-off* and *Top sign-off*, sections on the whole run from make
@@ -323,20 +323,27 @@ measures 16 pixels a cycle and a latency of 847 cycles on all four lanes,
 with a spread of 0.
 
 Flat timing across the top and its four lanes passes in the same
-``make signoff`` (*Flat timing*, section Top route 6 on lane route 4, from
-make signoff), and so do the scan shift simulation, the four-state simulation
-and the hold-buffer check. The floorplan check failed at both levels on
-utilization alone, so ``make signoff`` ended with an error. The lane's
-failure came from the check measuring its routed database (59.5%). The check
-now takes the starting figure from the floorplan's database, 51.9% for the
-lane (*Top sign-off*, section Whole run from make signoff). The top's figure
+``make signoff`` (*Flat timing*, section Top route 7 on lane route 4, from
+make signoff), and so do the scan shift simulation, the four-state simulation,
+the hold-buffer check and the antenna check on the merged GDS. The floorplan
+check passes at the lane (51.9% at the floorplan) and fails at the top on
+utilization alone, so ``make signoff`` ends with an error. The top's figure
 is the first open item below.
+
+The antenna check runs the kit's antenna deck with each diode counted only
+from the layer that joins it, on the merged GDS, where the top's wires reach
+the gates inside the lanes and the memories. Sign-off's own antenna check
+cannot see the lanes' inputs through their abstract. On top route 6 the check
+found one coefficient memory address net at a cumulative ratio of 230
+against 200, because OpenROAD leaves out the memory's own ratio inside the
+macro. The top's route stage now places a diode beside every memory input,
+and the check finds no marker (*Top route 7*).
 
 The open items are:
 
 - The top fills 18.2% of its area outside the lanes at the floorplan, and
-  21.1% after routing in top route 6, against the specification's starting
-  utilization of 52% (*Top route 6*, and the pending list). The strip's height is
+  21.2% after routing in top route 7, against the specification's starting
+  utilization of 52% (*Top route 7*, and the pending list). The strip's height is
   set by the coefficient memory, as the design plan (section Floorplan)
   explains.
 - The block has 4 x 31,697 + 8,394 = 135,182 cells without buffers at

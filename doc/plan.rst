@@ -334,8 +334,8 @@ Clock gates                              117                        34
 Cell area at synthesis, without buffers  476,819 um2                131,335 um2
 Plain Yosys synthesis for area           about 21,800 cells         7,225 cells
                                          (before the timing pass)
-Routed (lane route 4, top route 6)      44,810 cells and           14,655 cells and
-                                         732,446 um2, the four      225,016 um2, memories
+Routed (lane route 4, top route 7)       44,810 cells and           14,999 cells and
+                                         732,446 um2, the four      227,156 um2, memories
                                          banks excluded             and lanes excluded
 Memories                                 385,067 um2 (four banks)   249,079 um2 (three)
 =======================================  =========================  =========================
@@ -345,7 +345,9 @@ the one that is placed. The plain Yosys count is lower and is given only
 beside the estimates. The lane's figures are of the RTL after its timing pass,
 which split the long additions over two cycles and added 222 flops.
 Placement and routing add the scan flops' larger cells, the tie cells, the
-repair and hold buffers and, in the lane, 209 antenna diodes at the ports.
+repair and hold buffers and antenna diodes, 209 at the lane's ports and, in
+the top, 1,201 beside the lanes' inputs, the gates that the lanes drive and
+the memories' inputs.
 
 With ``LANE_COLUMNS`` at 4 the block comes to
 
@@ -452,7 +454,7 @@ specification. A full-width strip at 52% would be only about 136 um tall, less
 than the coefficient memory, so the top cannot reach 52%. It falls below the
 plan's 30% for three reasons:
 
-- Its logic is smaller than estimated (225,016 um2 routed in top route 6
+- Its logic is smaller than estimated (227,156 um2 routed in top route 7
   against 280,000 um2).
 - The band under the coefficient memory is 121 um rather than about 61 um.
 - The lane is 82 um taller and 144 um wider than the first outline, which
@@ -604,20 +606,20 @@ the table below, one row for each stretch between registers, pins and lane
 ports. It gives the station at the end of each stretch, the feedthrough ports
 and their layer, the repeaters and other cells, the routed wire by layer, the
 register stages, and each hop's setup and hold slack from flat timing. The
-table below was written from top route 6 and lane route 4 as ``make signoff``
-rebuilt them at commit 9429407, with the hop slacks of the flat timing run in
-the same ``make signoff`` (run record *Flat timing*, section Top route 6 on
+table below was written from top route 7 and lane route 4 as ``make signoff``
+rebuilt them at commit a84b41d, with the hop slacks of the flat timing run in
+the same ``make signoff`` (run record *Flat timing*, section Top route 7 on
 lane route 4, from make signoff). The script also checks that every lane
 passes the same number of register stages. It counts 2 + 5, 3 + 4, 4 + 3 and
 5 + 2 stages for lanes 0 to 3, from the raster-in pins to the ingress station
 and from the egress station to the warped-out pins, so every lane passes 7.
 
-.. csv-table:: Bus plan, top route 6 on lane route 4, from make signoff at 9429407
+.. csv-table:: Bus plan, top route 7 on lane route 4, from make signoff at a84b41d
    :file: bus_plan.csv
    :header-rows: 1
 
 Every hop meets setup and hold at both corners. The least setup slack of a
-hop at slow is +3.120 ns, on raster in from lane 1 to lane 2. Section Budgets
+hop at slow is +3.106 ns, on raster in from lane 1 to lane 2. Section Budgets
 gives the hold margins.
 
 The workload run of the testbench measures a latency of 847 cycles from
@@ -659,29 +661,29 @@ by the lane's timing view, because the latest registers lie about 0.19 ns
 after their mean and the derate adds 5%.
 
 The routed trees give these arrivals after the clk port at the slow corner.
-The midpoint arrivals are those of the final stage of top route 6 as
-``make signoff`` rebuilt it at commit 9429407 (run record *Top route 6*). The
+The midpoint arrivals are those of the final stage of top route 7 as
+``make signoff`` rebuilt it at commit a84b41d (run record *Top route 7*). The
 latest register's arrival is late and derated, from the flat timing run in the
-same ``make signoff`` (run record *Flat timing*, section Top route 6 on lane
+same ``make signoff`` (run record *Flat timing*, section Top route 7 on lane
 route 4, from make signoff).
 
 ===============================  =========================  =======================
 Pins                             Arrival, min / mean / max  Off their mean, at most
 ===============================  =========================  =======================
-Lane clk pins, at the top        2.471 / 2.548 / 2.581 ns
-Lane registers, by the views     3.662 / 4.160 / 4.614 ns
-Top flops                        4.316 / 4.454 / 4.570 ns   0.138 ns
-Top port registers               4.316 / 4.371 / 4.494 ns   0.123 ns
-Top memories                     4.016 / 4.050 / 4.103 ns
-Latest register, flat timing     4.872 ns
+Lane clk pins, at the top        2.496 / 2.568 / 2.596 ns
+Lane registers, by the views     3.687 / 4.180 / 4.629 ns
+Top flops                        4.305 / 4.471 / 4.601 ns   0.166 ns
+Top port registers               4.329 / 4.389 / 4.509 ns   0.120 ns
+Top memories                     4.033 / 4.068 / 4.118 ns
+Latest register, flat timing     4.891 ns
 ===============================  =========================  =======================
 
 Every flop and memory clock pin is within the limit of 5.1 ns. The flat
-timing run finds the same port-register arrivals, 0.178 ns apart, against the
-specification's spread of 0.8 ns. At the fast corner they are 0.080 ns apart
-and the latest register is clocked at 2.156 ns. The top's sign-off run in
-``make signoff`` gives the same mean of 4.454 ns for the top's flops, with a
-skew of 0.253 ns. The lane registers spread wider than the top's, because the
+timing run finds the same port-register arrivals, 0.180 ns apart, against the
+specification's spread of 0.8 ns. At the fast corner they are 0.089 ns apart
+and the latest register is clocked at 2.174 ns. The top's sign-off run in
+``make signoff`` gives the same mean of 4.471 ns for the top's flops, with a
+skew of 0.297 ns. The lane registers spread wider than the top's, because the
 lane tree is not padded and its own spread adds to the trunk's.
 
 The memory clock pins are taken early to gain read margin. In the lane each
@@ -766,14 +768,14 @@ Hold on the hops between lanes is checked flat, with OCV on the trunk
 branches and lane trees that the two lanes don't share. Lanes 1 and 2 share
 only the root, so their hop has the least margin.
 
-After routing the trunk reaches the four lane clk pins at 2.471 to 2.581 ns at
-slow, within 0.110 ns of each other, and the top's port registers have their
-mean at 4.371 ns (top route 6, as ``make signoff`` rebuilt it). Flat timing
-on the extracted views of top route 6 and lane route 4 in the same
-``make signoff`` holds every hop (run record *Flat timing*, section Top route 6
+After routing the trunk reaches the four lane clk pins at 2.496 to 2.596 ns at
+slow, within 0.100 ns of each other, and the top's port registers have their
+mean at 4.389 ns (top route 7, as ``make signoff`` rebuilt it). Flat timing
+on the extracted views of top route 7 and lane route 4 in the same
+``make signoff`` holds every hop (run record *Flat timing*, section Top route 7
 on lane route 4, from make signoff). The hop from lane 1 to lane 2 has the
-least hold slack between lanes at fast, +0.879 ns on raster in and +0.750 ns
-on warped out, and the least of all is +0.266 ns at fast from lane 3 into the
+least hold slack between lanes at fast, +0.889 ns on raster in and +0.759 ns
+on warped out, and the least of all is +0.261 ns at fast from lane 3 into the
 top.
 
 In func the rst_n paths are bounded by a maximum delay of 16.66 ns, two
@@ -831,8 +833,8 @@ fails when a point is off its wire or the table no longer matches the grid.
 
 Both routed grids pass the flow's connection check, with every supply pin on
 its net and both nets connected, and both pass sign-off's grid check in
-``make signoff`` at commit 9429407. In the same runs the lane's static IR drop
-is 0.069% (0.83 mV) on lane route 4, and the top's is 0.077% (0.93 mV) on top
-route 6 with the feed points above, each against its share of 1.5% (run
+``make signoff`` at commit a84b41d. In the same runs the lane's static IR drop
+is 0.069% (0.83 mV) on lane route 4, and the top's is 0.077% (0.92 mV) on top
+route 7 with the feed points above, each against its share of 1.5% (run
 records *Lane sign-off* and *Top sign-off*, sections on the whole run from
 make signoff). Added, the two levels drop at most 0.146% of the supply.

@@ -285,3 +285,45 @@ port registers' spread from 0.240 to 0.178 ns.
 
 ``make hold-check`` in the same run gives hold buffers of 1.34% of the lane's
 cell area and 6.21% of the top's, against the limit of 10%.
+
+Top route 7 on lane route 4, from make signoff
+-----------------------------------------------
+
+``make signoff`` from a clean checkout of commit a84b41d rebuilt both levels,
+with the diodes beside the memory inputs of `Top route 7 <top_route_7.rst>`__,
+and its flat timing step passes:
+
+==========================================  ==================  ==================
+Figure                                      func, slow          func, fast
+==========================================  ==================  ==================
+Setup WNS                                   +0.714 ns           +2.894 ns
+Hold WNS                                    +0.200 ns           +0.051 ns
+Least hop hold (lane 3 to the top)          +0.698 ns           +0.261 ns
+Hop hold, lane 1 to lane 2 (raster in)      +2.295 ns           +0.889 ns
+Hop hold, top to lane 0 (raster in)         +1.205 ns           +0.401 ns
+Latest clock insertion                      4.891 ns            2.174 ns
+Latest at the top                           4.831 ns            2.096 ns
+Latest in the lanes                         4.784 to 4.891 ns   2.127 to 2.174 ns
+Port-register arrivals, offset and spread   0.120, 0.180 ns     0.056, 0.089 ns
+==========================================  ==================  ==================
+
+.. code-block:: text
+
+   Setup and hold (ns)
+   session       setup WNS        TNS  failing   hold WNS        TNS  failing
+   func-slow         0.714      0.000        0      0.200      0.000        0
+   func-fast         2.894      0.000        0      0.051      0.000        0
+   shift-slow       20.576      0.000        0      0.200      0.000        0
+   shift-fast       26.039      0.000        0      0.051      0.000        0
+
+   FLAT TIMING PASS
+
+The worst setup path still runs from the ``rin_valid`` port into
+``u_ingress.rin_ready``. The worst hold path at fast is now the warped-out
+port path from ``u_egress.wout_data[49]`` to its port, with the output budget
+of the top's constraints. Against top route 6 the latest clock pin is 19 ps
+later (4.891 ns, against the limit of 5.1 ns), and the port registers'
+spread grew by 2 ps.
+
+``make hold-check`` in the same run gives hold buffers of 1.34% of the lane's
+cell area and 6.30% of the top's, against the limit of 10%.

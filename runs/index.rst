@@ -537,6 +537,47 @@ left out of every sign-off run.
      - 0 markers
      - 225,016 um2 (21.1%), 14,655 cells
      - `Release runs <release.rst>`__
+   * - Lane sign-off, make signoff from a clean checkout (a84b41d)
+     - aw_lane
+     - rebuilt to GDS, whole sign-off, PASS (29 checks)
+     - +0.269 ns
+     - 0 ns
+     - +0.047 ns
+     - 0
+     - 0 markers
+     - 732,446 um2 (59.5%)
+     - `Lane sign-off <lane_signoff.rst>`__
+   * - Top sign-off, make signoff from a clean checkout (a84b41d)
+     - aw_top
+     - top route 7 rebuilt to GDS on the rebuilt lane, whole sign-off, PASS (30 checks); antenna check 0 markers
+     - +0.732 ns
+     - 0 ns
+     - +0.072 ns
+     - 0
+     - 0 markers
+     - 227,156 um2 (21.2%), 14,999 cells
+     - `Top sign-off <top_signoff.rst>`__
+   * - Lane release run, release 1.1 (a84b41d)
+     - aw_lane
+     - release, PASS (30 checks), own bench 27 of 30 mutants
+     - +0.269 ns
+     - 0 ns
+     - +0.047 ns
+     - 0
+     - 0 markers
+     - 732,446 um2 (59.5%)
+     - `Release runs <release.rst>`__
+   * - Top release run, release 1.1 (a84b41d)
+     - aw_top
+     - release, FAIL on mutants alone (own bench 25 of 30 against 26), 30 checks pass
+     - +0.732 ns
+     - 0 ns
+     - +0.072 ns
+     - 0
+     - 0 markers
+     - 227,156 um2 (21.2%), 14,999 cells
+     - `Release runs <release.rst>`__
+
 The flat timing of both levels on the routed views is recorded in `Flat
 timing <flat_timing.rst>`__. ``runs/signoff.csv`` holds the figures of the
 levels' sign-off runs, written by ``signoff run --record``.

@@ -248,3 +248,13 @@ every check with the same figures as the run above:
    SIGNOFF PASS aw_lane: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
 This report is the one that the top's levels check read in the same run.
+
+``make signoff`` from clean checkouts of commits af21010, e22b76e and a84b41d
+rebuilt the same lane and gave the same recorded figures. In the run at
+a84b41d (6 jobs, beside the top's build) the lane passes again:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 866 s
+   PASS  mutants      2 of 2 items passed, 1016 s
+   SIGNOFF PASS aw_lane: 29 passed; not applicable: frozen, rebuilt, levels, faults, record

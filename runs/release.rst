@@ -6,6 +6,43 @@ runs, nothing may stand open in the pending list, and the mutant check counts
 the design's own testbench alone. Each level was run from a snapshot of the
 commit named below, on the same databases as its whole run.
 
+Release 1.1
+-----------
+
+Release 1.1 adds the diodes beside the top's memory inputs
+(`Top route 7 <top_route_7.rst>`__). Both release runs ran in the clean
+checkout of commit a84b41d, on the databases that its own ``make signoff``
+had just built and the figures that it had recorded, the top with 6 jobs and
+the lane with 4, side by side.
+
+The lane's run passes all 30 checks in 21 minutes. The lane is the one of
+release 1.0:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 1098 s
+   PASS  mutants      2 of 2 items passed, 1231 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS aw_lane: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The top's run fails on mutants alone, as at release 1.0, and every other
+check passes, DRC (main deck, no marker), LVS (12 of 12) and the levels
+check on the lane's passing run included:
+
+.. code-block:: text
+
+   PASS  lvs          12 of 12 items passed, 1062 s
+   FAIL  mutants      1 of 2 items passed, 1190 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent, 1 set aside)
+   PASS  drc          3 of 3 items passed, 1486 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF FAIL aw_top (not signed off): 30 passed; failed: mutants; not applicable: frozen, rebuilt, faults
+
+The draw and its five survivors are those of release 1.0 below, since the
+RTL and the bench are unchanged. The top is therefore still not signed off at
+the release bars.
+
 Lane, release 1.0
 -----------------
 

@@ -302,3 +302,63 @@ GDS's check:
 
    GDS CHECK PASS
    handoff: views written under build/handoff
+
+Fourth make signoff, top route 7
+--------------------------------
+
+``make signoff SIGNOFF_ARGS=--record SIGNOFF_JOBS=6`` ran from a clean
+checkout of commit a84b41d, which adds the diodes beside the memory inputs
+(`Top route 7 <top_route_7.rst>`__) and the antenna check to e22b76e. The lane
+rebuilt to lane route 4 and passed its sign-off run with the same figures.
+The top rebuilt to top route 7, stage for stage as the main build had built
+it, and its sign-off run passes every check:
+
+.. code-block:: text
+
+   PASS  lvs          12 of 12 items passed, 1122 s
+   PASS  mutants      2 of 2 items passed, 1253 s
+   PASS  drc          3 of 3 items passed, 1534 s
+   SIGNOFF PASS aw_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+==============================  ==================================================
+Figure                          Value
+==============================  ==================================================
+Setup slack, slow               +0.732 ns (func), +21.323 ns (shift)
+Hold slack, fast                +0.072 ns (both modes); +0.200 ns at slow
+Clock slew                      43 ps (limit 150 ps at typ)
+Clock latency, skew             4.471 ns mean at slow, skew 0.297 ns
+Port skew                       0.142 ns
+Power                           107.33 mW, 94.10 mW of it in memories and lanes
+IR drop                         0.077% (0.92 mV), at the 806 and 800 feed
+                                points of the TopMetal2 straps
+Die                             6,376.00 x 1,553.58 um, 4.10:1, 9,905,626 um2
+Placed cells, cell area         14,999, 227,156 um2 (14,655 and 225,016 um2 in
+                                top route 6)
+Cells over both levels          134,776
+Mutants                         30 of 30 with the extra bench; 25 of 30 (83.3%)
+                                and control 20 of 20 by the own bench alone
+DRC, main deck                  0 markers; LVS 12 of 12 with the lane's inside
+                                taken from its passing run
+==============================  ==================================================
+
+The top places 344 more cells than in top route 6, 290 of them the new
+diodes, and sign-off's count over both levels stays at 134,776, since it
+leaves buffers, ties and diodes aside. Sign-off's antenna check
+passes as before. Its note says that the lane's inputs are not checked,
+because the lane's abstract has no ``ANTENNAGATEAREA``, which is why the
+project's antenna check reads the merged GDS.
+
+Of the project's checks in the same run, ``xsim``, ``scan-sim`` (2 lane chains
+and 11 top chains), ``hold-check`` (lane 1.34%, top 6.30%), ``flat-timing``
+and the new ``antenna-check`` pass, as does the lane's floorplan check
+(51.9% at the floorplan). The top's floorplan check fails on utilization
+alone, the listed miss, so ``make signoff`` ended with an error after 133
+minutes, the release runs below having shared the machine for its last 20:
+
+.. code-block:: text
+
+   FLAT TIMING PASS
+   antenna check: the deck finished in 29.5 minutes
+   antenna check: 31 rules, 0 markers
+   ANTENNA CHECK PASS
+   check_floorplan: MISS utilization: 18.2% of the core outside the lanes at the floorplan, plan 52% within 5 points

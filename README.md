@@ -2,11 +2,11 @@
 
 Madura-AW sits between the rasterizer and the blanker driver of one 1,024-beamlet column of a multi-beam maskless writer. It fits a third-order overlay correction to each field's alignment marks and re-rasterizes the pixel stream through it at 16 pixels a cycle. It is built in IHP SG13G2 at 120 MHz as a top level, `aw_top`, and a hardened lane partition, `aw_lane`, placed four times.
 
-![Top level: four lanes in a row, the memories and the top's logic in the strip above them](runs/aw_top_route_6.png)
+![Top level: four lanes in a row, the memories and the top's logic in the strip above them](runs/aw_top_route_7.png)
 
 ## Targets and results
 
-The figures come from `make signoff` on a clean checkout of commit e22b76e, which rebuilt both levels from an empty build folder (lane route 4 and top route 6, stage for stage), signed off both and ran the project's checks. Two earlier runs of `make signoff`, at 9429407 and af21010, gave the same figures. The sign-off figures are in `runs/signoff.csv`, and the release runs read the databases of these runs.
+The figures come from `make signoff` on a clean checkout of commit a84b41d, which rebuilt both levels from an empty build folder (lane route 4 and top route 7, stage for stage), signed off both and ran the project's checks. Three earlier runs of `make signoff`, at 9429407, af21010 and e22b76e, built the same lane and top route 6, which lacks the diodes at the memory inputs. The sign-off figures are in `runs/signoff.csv`, and the release runs read the databases of the run at a84b41d.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -14,20 +14,21 @@ The figures come from `make signoff` on a clean checkout of commit e22b76e, whic
 | Latency, raster in to warped out | at most 848 cycles, equal on all four lanes | 847 cycles, spread 0 | bench, workload run |
 | Setup, lane, routed and extracted | clean | +0.269 ns | lane sign-off |
 | Hold and removal, lane | clean | +0.047 ns (fast) | lane sign-off |
-| Setup, top, routed and extracted | clean | +0.675 ns (func, slow) | top sign-off |
-| Hold, top | clean | +0.036 ns (fast), +0.166 ns (slow) | top sign-off |
-| Flat setup and hold across both levels | clean | setup +0.660 ns slow, hold +0.036 ns fast; every hop between levels held (least +0.266 ns) | flat timing |
-| Clock insertion, clk port to every flop and memory clock pin | at most 5.1 ns | 4.872 ns (slow) | flat timing |
-| Spread of arrivals at port registers | at most 0.8 ns | 0.178 ns (slow), within 0.123 ns of their mean | flat timing |
+| Setup, top, routed and extracted | clean | +0.732 ns (func, slow) | top sign-off |
+| Hold, top | clean | +0.072 ns (fast), +0.200 ns (slow) | top sign-off |
+| Flat setup and hold across both levels | clean | setup +0.714 ns slow, hold +0.051 ns fast; every hop between levels held (least +0.261 ns) | flat timing |
+| Clock insertion, clk port to every flop and memory clock pin | at most 5.1 ns | 4.891 ns (slow) | flat timing |
+| Spread of arrivals at port registers | at most 0.8 ns | 0.180 ns (slow), within 0.120 ns of their mean | flat timing |
 | Clock slew | 150 ps at typ | lane 84 ps, top 43 ps | lane and top sign-off |
-| Hold buffers | under 10% of cell area | lane 1.34%, top 6.21% (hold buffers and delay cells) | `make hold-check` |
+| Hold buffers | under 10% of cell area | lane 1.34%, top 6.30% (hold buffers and delay cells) | `make hold-check` |
 | Static IR drop | 1.5% in the lane and 1.5% in the top | lane 0.069%, top 0.077% | lane and top sign-off |
-| Starting utilization | 52% at both levels | lane 51.9% (59.5% routed), top 18.2% (21.1% routed) | floorplan check |
+| Starting utilization | 52% at both levels | lane 51.9% (59.5% routed), top 18.2% (21.2% routed) | floorplan check |
 | Outline | lane at most 1,920,000 um2; die at most 10,000,000 um2, 3.8:1 to 4.2:1 | lane 1,544.00 x 1,232.28 um (1,902,640 um2); die 6,376.00 x 1,553.58 um (9,905,626 um2, 4.10:1) | lane and top sign-off |
 | Channels between lanes | at most 40 um | 40 um | floorplan check |
 | Size | about 81,000 cells and 19 memories | 134,776 cells over both levels by sign-off's count (135,182 without buffers by the synthesis reports), 19 memories | top sign-off, synthesis |
 | Router violations | 0 | 0 in the lane and the top | lane and top sign-off |
 | DRC and LVS | clean, no waiver | main deck no marker at both levels; LVS lane 10 of 10, top 12 of 12 (the kit's extra rules left out at both levels) | lane and top sign-off |
+| Antennas in the merged GDS, each diode counted from the layer that joins it | no marker | 0 markers (10 on one memory address net in top route 6) | `make antenna-check` |
 | Electrical (slew, load, fanout) | within the libraries' limits | pass at both levels | lane and top sign-off |
 | Mutants caught | at least 85%, control 70% | lane 28 of 30, top 30 of 30 (whole runs); by the own bench alone lane 27 of 30, top 25 of 30 | sign-off and release runs |
 
@@ -39,14 +40,14 @@ The RTL is frozen. A later change to it needs a reason from a report, a review f
 
 ## Status
 
-Both levels pass sign-off, but the design is not signed off. `make signoff` on a clean checkout of commit e22b76e gave `SIGNOFF PASS` at `aw_lane` (29 checks) and at `aw_top` (30 checks, including LVS with the lane's inside and the levels check on the lane's passing run), and `xsim`, `scan-sim`, `hold-check`, `flat-timing` and the lane's floorplan check passed on the same databases. The top's floorplan check fails on its starting utilization (18.2% against 52%), a listed miss, so the target ends with an error. `make handoff` then wrote the hand-off views from the same databases, and the merged GDS passed its check.
+Both levels pass sign-off, but the design is not signed off. `make signoff` on a clean checkout of commit a84b41d gave `SIGNOFF PASS` at `aw_lane` (29 checks) and at `aw_top` (30 checks, including LVS with the lane's inside and the levels check on the lane's passing run), and `xsim`, `scan-sim`, `hold-check`, `flat-timing`, `antenna-check` and the lane's floorplan check passed on the same databases. The top's floorplan check fails on its starting utilization (18.2% against 52%), a listed miss, so the target ends with an error. `make handoff` then wrote the hand-off views from the same databases, and the merged GDS passed its check.
 
-Release 1.0 is tagged `v1.0`. Its release runs read the databases of `make signoff`. The lane's passes all 30 checks at the release bars. The top's fails on one check, mutants: at a release only the design's own bench counts, and it catches 25 of 30 against the bar of 26, while every other check passes (runs/release.rst). The top is therefore not signed off at the release bars.
+Release 1.1 is tagged `v1.1`. Against release 1.0 (`v1.0`) it adds the antenna check and changes the top's route stage, which now puts a diode beside every memory input. The check had found one coefficient memory address net of top route 6 at a cumulative antenna ratio of 230 against 200, which OpenROAD's checker and sign-off's antenna check passed (runs/top_route_7.rst). Its release runs read the databases of `make signoff` at a84b41d. The lane's passes all 30 checks at the release bars. The top's fails on one check, mutants: at a release only the design's own bench counts, and it catches 25 of 30 against the bar of 26, while every other check passes (runs/release.rst). The top is therefore not signed off at the release bars.
 
 Open (see `signoff/pending`):
 
 - At a release only the design's own bench counts for mutants. It catches 25 of 30 at the top with the default draw, one short of the bar of 26, and 28 of 30 with seed 7. Two rounds of bench changes, the second with a 1 ns reset pulse between two clock edges, did not catch the five survivors, and each was shown by hand to change no port in any run that the specification allows (runs/mutants_release.rst). The RTL was not changed for them.
-- The top fills 18.2% of its area outside the lanes at the floorplan (21.1% routed) against the required 52%, because the strip's height is set by the coefficient memory. The floorplan check fails on it, so `make signoff` ends with an error.
+- The top fills 18.2% of its area outside the lanes at the floorplan (21.2% routed) against the specification's 52%, because the strip's height is set by the coefficient memory. The floorplan check fails on it, so `make signoff` ends with an error.
 - The block comes to about 135,000 cells against the specification's 81,000, at the only setting of `LANE_COLUMNS` (4) that gives 16 pixels a cycle. See the Sizes and cell counts section of the plan.
 - The lane's ECO stage runs by default and passes a clean lane through. Its patch path now routes every net anew, because kept wires at the banks' off-grid pins stopped the incremental route (DRT-1010). A forced patch on a copy of the lane routed clean and passed sign-off's timing and layout checks, but its setup margin fell from +0.269 to +0.107 ns with the new routes, while sign-off's DRC (main deck) and LVS passed on it (runs/lane_eco_reroute.rst).
 - The kit's extra DRC rules are left out of both levels' sign-off, as a release leaves them out above 10,000 cells.
