@@ -102,8 +102,11 @@ Lane clock pins (4)             2.496  2.568  2.596
    :width: 600
    :alt: Routed top level, the four lanes in a row below the strip of memories and logic
 
-The lane is unchanged. The check found no marker in the four lanes of
-either merged GDS. The lane's banks carry up to 82 inside the macro, and its
-route stage repairs with a ratio margin of 40, but no lane net comes near
-the limit on the deck's count. Sign-off's figures for top route 7 come from
+The lane is unchanged, and the check found no marker in the four lanes of
+either merged GDS. The lane's banks carry up to 82 of their own, and its
+route stage repairs with a ratio margin of 40, so a bank net could pass the
+flow at up to 120 outside the bank and still exceed 200 on the deck's count.
+No lane net does in lane route 4, but the lane's route stage has no diodes at
+the bank inputs, so only the antenna check on the merged GDS would show such
+a net after a change to the lane. Sign-off's figures for top route 7 come from
 ``make signoff`` on a clean checkout (see *Top sign-off*).

@@ -51,6 +51,7 @@ Open (see `signoff/pending`):
 - The block comes to about 135,000 cells against the specification's 81,000, at the only setting of `LANE_COLUMNS` (4) that gives 16 pixels a cycle. See the Sizes and cell counts section of the plan.
 - The lane's ECO stage runs by default and passes a clean lane through. Its patch path now routes every net anew, because kept wires at the banks' off-grid pins stopped the incremental route (DRT-1010). A forced patch on a copy of the lane routed clean and passed sign-off's timing and layout checks, but its setup margin fell from +0.269 to +0.107 ns with the new routes, while sign-off's DRC (main deck) and LVS passed on it (runs/lane_eco_reroute.rst).
 - The kit's extra DRC rules are left out of both levels' sign-off, as a release leaves them out above 10,000 cells.
+- The lane's route stage puts no diode at its banks' inputs. OpenROAD leaves out the banks' own antenna ratio (up to 82), so a bank net could pass the flow and exceed the deck's limit of 200. None does in lane route 4, where the antenna check on the merged GDS finds no marker, but only that check would show one after a change to the lane (runs/top_route_7.rst).
 
 ## Building
 
