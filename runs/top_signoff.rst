@@ -303,8 +303,8 @@ GDS's check:
    GDS CHECK PASS
    handoff: views written under build/handoff
 
-Fourth make signoff, top route 7
---------------------------------
+Whole run from make signoff, top route 7
+----------------------------------------
 
 ``make signoff SIGNOFF_ARGS=--record SIGNOFF_JOBS=6`` ran from a clean
 checkout of commit a84b41d, which adds the diodes beside the memory inputs
