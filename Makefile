@@ -107,7 +107,7 @@ lane-final: lane-route
 	  flow/aw_lane/final.tcl flow/common/arrivals.tcl $(LANE_COMMON) -- \
 	  $(LANE_OPENROAD_ROUTE) flow/aw_lane/final.tcl
 
-# Patch the routed lane against its extracted wires and route it anew from a full global route,
+# Patch the routed lane against its extracted wires and route it again in detail on its global routes,
 # or pass it through unchanged when every slack, slew, load and fanout is met on sign-off's scaled
 # parasitics. The scratch folder keeps the extracted parasitics from before and after.
 # LANE_ECO_APPLY=0 passes the lane through in any case and reports what the patch would mend.

@@ -384,12 +384,13 @@ Findings
        2,752 Metal2 pin shapes lie on 164 different offsets from the track
        grid, so no bank placement puts them all on tracks. The patch path
        therefore keeps no wire: it drops every signal wire and routes the
-       lane anew from a full global route.
+       lane again in detail on the kept global routes.
      - ``make lane-eco`` on the rebuilt lane (nothing to mend), and a forced
        patch of 6 delay cells on a copy of it with no DRT-1010, 0 router
-       violations and sign-off's timing and layout checks passing (run
-       record *Lane ECO, patch path with a full route*), and sign-off's
-       DRC (main deck) and LVS passing on its GDS.
+       violations, sign-off's timing and layout checks passing and setup
+       at slow 7 ps below the unpatched lane's, and sign-off's DRC (main
+       deck) and LVS passing on its GDS (run record *Lane ECO, patch path
+       on the kept global routes*).
    * - 30
      - Hold misses at the fast corner
      - moderate

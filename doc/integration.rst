@@ -357,11 +357,13 @@ The open items are:
   fails its mutant check (*Mutants by the design's own bench*). With the extra
   bench the top's sign-off run catches 30 of 30.
 - The lane's ECO stage passes the released lane through unchanged, since it
-  needs no patch. A patch drops every wire and routes the lane anew, because
-  kept wires at the banks' off-grid pins stopped the incremental route
-  (DRT-1010). A forced patch of 6 delay cells routed clean, but setup at slow
-  fell from +0.269 to +0.107 ns in sign-off's figures. Sign-off's DRC (main
-  deck) and LVS passed on the patched lane (*Lane ECO, patch path with a full route*).
+  needs no patch. A patch drops every wire and routes the lane again in
+  detail on its kept global routes, because kept wires at the banks' off-grid
+  pins stopped the incremental route (DRT-1010). A forced patch of 6 delay
+  cells routed clean, with setup at slow at +0.262 ns against +0.269 ns
+  unpatched in sign-off's figures, and sign-off's DRC (main deck) and LVS
+  passed on the patched lane (*Lane ECO, patch path on the kept global
+  routes*).
 - The kit's extra DRC rules are left out at both levels, as the sign-off
   configuration leaves them out in a design of over 10,000 cells. Both levels
   pass the main deck with no marker in ``make signoff``.

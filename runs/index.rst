@@ -477,6 +477,16 @@ left out of every sign-off run.
      - 0 router violations, 0 antenna violations; DRC (main deck) and LVS pass
      - 6 delay cells added
      - `Lane ECO, patch path with a full route <lane_eco_reroute.rst>`__
+   * - Lane ECO trial, patch path on the kept global routes (hold target 0.06 ns)
+     - aw_lane
+     - ECO on a copy of the lane of make signoff at a84b41d, sign-off's timing and layout checks
+     - +0.199 ns (flow), +0.262 ns (sign-off)
+     - 0 ns
+     - +0.054 ns
+     - 0
+     - 0 router violations, 0 antenna violations; DRC (main deck) and LVS pass
+     - 6 delay cells and 128 diodes added
+     - `Lane ECO, patch path on the kept global routes <lane_eco_guides.rst>`__
    * - Lane sign-off, make signoff from a clean checkout (9429407)
      - aw_lane
      - rebuilt to GDS, whole sign-off, PASS (29 checks)

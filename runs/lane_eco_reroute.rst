@@ -1,6 +1,10 @@
 Lane ECO, patch path with a full route
 ======================================
 
+The patch path was later changed to keep the global routes, which cost 7 ps
+of setup in place of 162 (`Lane ECO, patch path on the kept global routes
+<lane_eco_guides.rst>`__). This record describes the earlier path.
+
 The ECO stage passes a clean lane through, but its patch path stopped with
 DRT-1010 whenever the lane needed a patch. Its incremental detailed route kept
 every untouched wire, and the router rejected its own patches where those

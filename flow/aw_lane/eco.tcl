@@ -244,9 +244,10 @@ foreach net [$block getNets] {
 }
 puts "Nets touched [dict size $touched_nets]"
 
-# Drop every signal wire and route the lane anew from a full global route. Kept wires end in the
-# router's own patches at the banks' pins, which lie off the track grid, and an incremental
-# detailed route rejects them (DRT-1010, lane route 4).
+# Drop every signal wire and route the whole lane again in detail on the kept global routes. Kept
+# wires end in the router's own patches at the banks' pins, which lie off the track grid, and an
+# incremental detailed route rejects them (DRT-1010, lane route 4). A new global route of every
+# net cost 0.14 ns of setup at slow on a patch of 6 cells, the kept one 0.01 ns.
 global_route -end_incremental
 set unwired 0
 foreach net [$block getNets] {
@@ -257,17 +258,6 @@ foreach net [$block getNets] {
   }
 }
 puts "Wires dropped $unwired"
-utl::teeStringBegin
-global_route -congestion_iterations 50 -verbose -congestion_report_file $scratch/7_eco_congestion.rpt
-set route_messages [utl::teeStringEnd]
-if {![regexp {\nTotal\s+(\d+)\s+(\d+)\s+([\d.]+)%\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)} $route_messages \
-  -> resource demand usage horizontal vertical overflow]} {
-  error "global_route printed no congestion table"
-}
-if {$overflow > 0} {
-  error "global route overflows by $overflow, see $scratch/7_eco_congestion.rpt"
-}
-
 # route in detail and repair what antennas the new routes break
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 40
 check_placement -verbose
@@ -329,7 +319,7 @@ lappend lines \
   "router violations: $router_violations" \
   "antenna violations: $antenna_nets nets" \
   "cells added $added, removed $removed, resized $resized, moved $moved" \
-  "nets touched: [dict size $touched_nets], every signal net routed anew"
+  "nets touched: [dict size $touched_nets], every signal net routed again on its global route"
 set summary [open $reports/7_eco_summary.txt w]
 puts $summary [join $lines \n]
 close $summary
