@@ -364,6 +364,8 @@ The open items are:
   unpatched in sign-off's figures, and sign-off's DRC (main deck) and LVS
   passed on the patched lane (*Lane ECO, patch path on the kept global
   routes*).
-- The kit's extra DRC rules are left out at both levels, as the sign-off
-  configuration leaves them out in a design of over 10,000 cells. Both levels
-  pass the main deck with no marker in ``make signoff``.
+- The kit's extra DRC rules are left out of both levels' sign-off, as a
+  release leaves them out in a design of over 10,000 cells. Both levels pass
+  the main deck with no marker in ``make signoff``. A separate DRC run with
+  the extra rules found no marker in the lane's GDS, and the top's run had
+  not ended when it was recorded (*The kit's extra DRC rules*).

@@ -20,7 +20,7 @@ nominal set of parasitics for both corners, so their fast-corner figures are
 estimates. From lane route 2 and top route 2 on, the flows scale the
 extraction by corner as sign-off does. The DRC column gives the router's violations for flow runs and
 the main deck's markers for sign-off runs. The kit's extra DRC rules were
-left out of every sign-off run.
+left out of every whole sign-off run, and ran in DRC runs of their own.
 
 .. list-table::
    :header-rows: 1
@@ -487,6 +487,16 @@ left out of every sign-off run.
      - 0 router violations, 0 antenna violations; DRC (main deck) and LVS pass
      - 6 delay cells and 128 diodes added
      - `Lane ECO, patch path on the kept global routes <lane_eco_guides.rst>`__
+   * - Lane DRC with the kit's extra rules (make signoff at a84b41d)
+     - aw_lane
+     - sign-off's DRC alone, main deck and extra rules, PASS
+     - not run
+     - not run
+     - not run
+     - not run
+     - 0 markers (862 rules)
+     - not run
+     - `The kit's extra DRC rules <extra_drc.rst>`__
    * - Lane sign-off, make signoff from a clean checkout (9429407)
      - aw_lane
      - rebuilt to GDS, whole sign-off, PASS (29 checks)

@@ -230,7 +230,9 @@ Bench latency                  847 cycles, spread 0
 
 The DRC ran the main deck only (the extra rules stay off, as the
 configuration says), with no marker, and LVS passed 10 of 10 items. The
-figures are in ``runs/signoff.csv``.
+figures are in ``runs/signoff.csv``. A later DRC run with the extra rules on
+the same GDS, as rebuilt at a84b41d, found no marker either (`The kit's extra
+DRC rules <extra_drc.rst>`__).
 
 Whole run from make signoff
 ---------------------------

@@ -10,8 +10,8 @@ synth = "$lane/1_synth.v"
 odb = "$lane/7_eco.odb"
 gds = "$lane/aw_lane.gds"
 
-# The kit's extra rules run flat on one core and take about 95 minutes on the lane. At over 10,000
-# cells the release leaves them out too. They found no marker on the lane's first routed GDS.
+# The kit's extra rules run flat on one core and take about 3.5 hours on the lane. At over 10,000
+# cells the release leaves them out too. They found no marker on lane route 4's GDS.
 [decks]
 extra_rules = false
 

@@ -27,7 +27,7 @@ The figures come from `make signoff` on a clean checkout of commit a84b41d, whic
 | Channels between lanes | at most 40 um | 40 um | floorplan check |
 | Size | about 81,000 cells and 19 memories | 134,776 cells over both levels by sign-off's count (135,182 without buffers by the synthesis reports), 19 memories | top sign-off, synthesis |
 | Router violations | 0 | 0 in the lane and the top | lane and top sign-off |
-| DRC and LVS | clean, no waiver | main deck no marker at both levels; LVS lane 10 of 10, top 12 of 12 (the kit's extra rules left out at both levels) | lane and top sign-off |
+| DRC and LVS | clean, no waiver | main deck no marker at both levels; LVS lane 10 of 10, top 12 of 12; the kit's extra rules no marker in the lane, not run to the end at the top | lane and top sign-off; extra rules in runs/extra_drc.rst |
 | Antennas in the merged GDS, each diode counted from the layer that joins it | no marker | 0 markers (10 on one memory address net in top route 6) | `make antenna-check` |
 | Electrical (slew, load, fanout) | within the libraries' limits | pass at both levels | lane and top sign-off |
 | Mutants caught | at least 85%, control 70% | lane 28 of 30, top 30 of 30 (whole runs); by the own bench alone lane 27 of 30, top 25 of 30 | sign-off and release runs |
@@ -50,7 +50,7 @@ Open (see `signoff/pending`):
 - The top fills 18.2% of its area outside the lanes at the floorplan (21.2% routed) against the specification's 52%, because the strip's height is set by the coefficient memory. The floorplan check fails on it, so `make signoff` ends with an error.
 - The block comes to about 135,000 cells against the specification's 81,000, at the only setting of `LANE_COLUMNS` (4) that gives 16 pixels a cycle. See the Sizes and cell counts section of the plan.
 - The lane's ECO stage runs by default and passes a clean lane through. Its patch path drops every signal wire and routes the lane again in detail on the kept global routes, because kept wires at the banks' off-grid pins stopped the incremental route (DRT-1010). A forced patch of 6 delay cells on a copy of the lane routed clean and passed sign-off's timing and layout checks, DRC (main deck) and LVS, with setup at slow at +0.262 ns against +0.269 ns unpatched (runs/lane_eco_guides.rst; the earlier path with a new global route fell to +0.107 ns). The stage does not refuse a patch that leaves timing worse than it found it.
-- The kit's extra DRC rules are left out of both levels' sign-off, as a release leaves them out above 10,000 cells.
+- The kit's extra DRC rules are left out of both levels' sign-off, as a release leaves them out above 10,000 cells. A DRC run with them found no marker in the lane's GDS of the run at a84b41d (3.5 hours on one core). The top's had not ended after 3 hours 45 minutes when this was written (runs/extra_drc.rst).
 - The lane's route stage puts no diode at its banks' inputs. OpenROAD leaves out the banks' own antenna ratio (up to 82), so a bank net could pass the flow and exceed the deck's limit of 200. None does in lane route 4, where the antenna check on the merged GDS finds no marker, but only that check would show one after a change to the lane (runs/top_route_7.rst).
 
 ## Building
