@@ -487,6 +487,16 @@ left out of every whole sign-off run, and ran in DRC runs of their own.
      - 0 router violations, 0 antenna violations; DRC (main deck) and LVS pass
      - 6 delay cells and 128 diodes added
      - `Lane ECO, patch path on the kept global routes <lane_eco_guides.rst>`__
+   * - Lane ECO trials with the stage's guard (hold targets 0.06 and 0.05 ns)
+     - aw_lane
+     - ECO on copies of the lane of make signoff at a84b41d; 0.06 ns fails its guard, 0.05 ns passes
+     - +0.199 ns and +0.210 ns (flow)
+     - 0 ns
+     - +0.054 ns and +0.051 ns (fast)
+     - 0
+     - 0 router violations, 0 antenna violations
+     - 6 and 2 delay cells added
+     - `Lane ECO, patch path on the kept global routes <lane_eco_guides.rst>`__
    * - Lane DRC with the kit's extra rules (make signoff at a84b41d)
      - aw_lane
      - sign-off's DRC alone, main deck and extra rules, PASS

@@ -81,11 +81,45 @@ After the change, ``make lane-eco`` ran again on that run's lane, which needs
 no patch, and passed it through with ``7_eco.odb``, ``7_eco.def`` and
 ``7_eco.v`` unchanged byte for byte, so no later stage ran again.
 
+Guard on the patched lane
+-------------------------
+
+The stage accepted any patched lane, and only its summary showed a miss that
+the patch left. It now ends with an error when the patched lane still misses
+a target on the scaled extraction: setup below zero or hold below the hold
+target at either corner, a slew, capacitance or fanout miss, a router
+violation or an antenna violation. Its database stays in the build folder for
+inspection, and no later stage runs.
+
+The committed stage ran twice more on fresh copies of the same lane, side by
+side with 6 threads each, in 38 minutes. With ``ECO_HOLD_TARGET=0.06`` it
+repeated the trial above figure for figure and failed, since the delay cells
+that it puts only in front of endpoints below the target left an endpoint at
+0.054 ns:
+
+.. code-block:: text
+
+   hold WNS at fast (ns)           0.047      0.054
+   Error: eco.tcl, 343 the patched lane still misses: hold at fast 0.054 ns
+
+With ``ECO_HOLD_TARGET=0.05`` it put 2 delay cells on the two endpoints
+below 0.05 ns and 129 diodes, and passed:
+
+.. code-block:: text
+
+   setup WNS at slow (ns)          0.208      0.210
+   hold WNS at fast (ns)           0.047      0.051
+   cells added 2, removed 0, resized 0, moved 0
+
+After the change ``make lane-eco`` passed the released lane through again
+with its outputs unchanged byte for byte.
+
 Not checked
 -----------
 
 The whole sign-off run, gate-level simulation and the top on the patched
-lane's views were not run, as for the earlier trial. The stage still accepts
-a patched lane whose timing is worse than the one that it started from, and
-only its summary shows it. The kit's extra DRC rules were not run on the
-patched copy.
+lane's views were not run, as for the earlier trial, and sign-off was not run
+on the copy with the hold target of 0.05 ns. The guard holds the patched lane
+to its targets, not to the margins that it started with, so a patch that
+leaves setup lower but met is accepted. The kit's extra DRC rules were not
+run on the patched copies.

@@ -90,17 +90,22 @@ foreach bank {0_0 0_1 1_0 1_1} {
 }
 # ECO_HOLD_TARGET raises the hold target above zero, to try the patch path on a clean lane.
 set hold_target [expr {[info exists ::env(ECO_HOLD_TARGET)] ? $::env(ECO_HOLD_TARGET) : 0.0}]
-foreach {label figure target} [list "setup at slow" [lindex $before 0] 0.0 "hold at slow" [lindex $before 2] $hold_target \
-                                 "setup at fast" [lindex $before 4] 0.0 "hold at fast" [lindex $before 6] $hold_target] {
-  if {$figure < $target} {
-    lappend needs [format "%s %.3f ns" $label $figure]
+proc timing_misses {figures hold_target} {
+  set misses {}
+  foreach {label figure target} [list "setup at slow" [lindex $figures 0] 0.0 "hold at slow" [lindex $figures 2] $hold_target \
+                                   "setup at fast" [lindex $figures 4] 0.0 "hold at fast" [lindex $figures 6] $hold_target] {
+    if {$figure < $target} {
+      lappend misses [format "%s %.3f ns" $label $figure]
+    }
   }
-}
-foreach label {slew capacitance fanout} count [lrange $before 8 10] {
-  if {$count > 0} {
-    lappend needs "$count $label misses"
+  foreach label {slew capacitance fanout} count [lrange $figures 8 10] {
+    if {$count > 0} {
+      lappend misses "$count $label misses"
+    }
   }
+  return $misses
 }
+lappend needs {*}[timing_misses $before $hold_target]
 # ECO_APPLY=0 passes the lane through too, and reports what the patch would mend.
 if {![llength $needs] || !$::env(ECO_APPLY)} {
   foreach suffix {odb def v spef _slow.spef _fast.spef} {
@@ -324,3 +329,15 @@ set summary [open $reports/7_eco_summary.txt w]
 puts $summary [join $lines \n]
 close $summary
 puts [join $lines \n]
+
+# Fail the stage when the patched lane still misses a target, so that no later stage reads it.
+set left [timing_misses $after $hold_target]
+if {$router_violations > 0} {
+  lappend left "$router_violations router violations"
+}
+if {$antenna_nets > 0} {
+  lappend left "$antenna_nets antenna nets"
+}
+if {[llength $left]} {
+  error "the patched lane still misses: [join $left {; }]"
+}
