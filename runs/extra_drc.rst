@@ -13,7 +13,7 @@ outside the checkout, which set ``extra_rules = true`` and a ``patience`` of
    signoff run /var/cache/madura-aw/extra/cfg/aw_lane.toml --only drc -j 1 --out /var/cache/madura-aw/extra/aw_lane
    signoff run /var/cache/madura-aw/extra/cfg/aw_top.toml --only drc -j 1 --out /var/cache/madura-aw/extra/aw_top
 
-Both ran side by side from the checkout of commit 0eb3cb3, on the GDS files
+Both ran side by side from the checkout of commit 8ea9700, on the GDS files
 that ``make signoff`` had built from a clean checkout of commit a84b41d
 (lane route 4 and top route 7).
 
@@ -39,5 +39,10 @@ run.
 Top
 ---
 
-The top's run was still in the maximal rule set after 3 hours 45 minutes at
-about 4 GB, when this record was written.
+The top's run gave no verdict. It was still in the maximal rule set after
+5 hours 8 minutes at about 4 GB, when this record was written, and its log
+names no rule, so how far it had come is not known. An earlier run of the six
+groups of extra rules on the top's first route was stopped after two hours
+to free memory (`Top sign-off <top_signoff.rst>`__). The kit's extra
+rules are therefore unchecked at the top, outside the lanes, whose own run
+passes.

@@ -507,6 +507,16 @@ left out of every whole sign-off run, and ran in DRC runs of their own.
      - 0 markers (862 rules)
      - not run
      - `The kit's extra DRC rules <extra_drc.rst>`__
+   * - Top DRC with the kit's extra rules (make signoff at a84b41d)
+     - aw_top
+     - sign-off's DRC alone, main deck and extra rules, no verdict after 5 hours
+     - not run
+     - not run
+     - not run
+     - not run
+     - not finished
+     - not run
+     - `The kit's extra DRC rules <extra_drc.rst>`__
    * - Lane sign-off, make signoff from a clean checkout (9429407)
      - aw_lane
      - rebuilt to GDS, whole sign-off, PASS (29 checks)
