@@ -177,6 +177,7 @@ SIGNOFF = signoff run -j $(NUM_CORES)
 ci:
 	$(SIGNOFF) signoff/aw_top.toml --only lock,design,bench,coverage,mutants --out $(CI_BUILD)/top_bench
 	$(MAKE) --no-print-directory lane-place
+	$(PYTHON) scripts/check_floorplan.py --selftest
 	$(PYTHON) scripts/check_floorplan.py lane $(LANE_BUILD)/4_place.odb
 	$(SIGNOFF) signoff/aw_lane.toml --early $(LANE_BUILD)/4_place.odb --out $(CI_BUILD)/lane_early
 	$(MAKE) --no-print-directory ci-top-synth
@@ -206,7 +207,8 @@ include flow/handoff.mk
 # step runs even when an earlier one fails, and the target fails if any of
 # them did. SIGNOFF_ARGS passes options such as --record to both runs, and
 # SIGNOFF_JOBS sets their jobs: the lane's run shares the machine with the
-# top's build.
+# top's build. A floorplan miss with a row in signoff/pending is printed as
+# open and fails nothing, as the sign-off command treats its own rows.
 
 SIGNOFF_JOBS ?= $(NUM_CORES)
 SIGNOFF_ARGS ?=

@@ -1,5 +1,9 @@
 #!/usr/bin/env python3
 # Floorplan and scan check
+#
+# A miss whose row stands in the pending list (floorplan_LEVEL_ITEM, with the item's / as _) is
+# printed as open and does not fail the check, as sign-off treats its own pending rows. A miss
+# without a row fails, and so does a row of this level under which nothing misses.
 
 import argparse
 import os
@@ -355,13 +359,71 @@ def check_scan(block, targets):
                "chains 0 to 7 run through the lanes in order" if not wrong else "; ".join(wrong[:3]))
 
 
+def pending_rows(path, level):
+    # rows of the pending list for this level's floorplan items, key and reason
+    rows = {}
+    for line in Path(path).read_text().splitlines():
+        key, _, reason = line.strip().partition(" ")
+        if key.startswith(f"floorplan_{level}_"):
+            if not reason.strip():
+                raise ValueError(f"{path}: row {key} gives no reason")
+            rows[key] = reason.strip()
+    return rows
+
+
+def verdict(level, missed, rows):
+    # Split the misses into listed and unlisted, and find rows under which nothing misses.
+    # Returns the exit code and the lines to print.
+    keys = {name: f"floorplan_{level}_{name.replace('/', '_')}" for name in missed}
+    listed = [name for name in missed if keys[name] in rows]
+    unlisted = [name for name in missed if keys[name] not in rows]
+    stale = sorted(set(rows) - set(keys.values()))
+    lines = [f"check_floorplan: OPEN {name}: listed as {keys[name]}: {rows[keys[name]]}" for name in listed]
+    lines += [f"check_floorplan: MISS pending row {key} lists no miss of this database" for key in stale]
+    if unlisted or stale:
+        failed = unlisted + [f"row {key}" for key in stale]
+        lines.append(f"check_floorplan: FAIL, {len(failed)} misses: {', '.join(failed)}")
+        return 1, lines
+    if listed:
+        lines.append(f"check_floorplan: OPEN, {len(listed)} listed "
+                     f"{'miss' if len(listed) == 1 else 'misses'}: {', '.join(listed)}")
+        return 0, lines
+    lines.append("check_floorplan: PASS")
+    return 0, lines
+
+
+def selftest():
+    # The verdict on made-up misses and rows, each case with the outcome that it must give.
+    cases = [
+        ("no miss, no row", [], {}, 0, "PASS"),
+        ("a listed miss", ["utilization"], {"floorplan_top_utilization": "why"}, 0, "OPEN"),
+        ("an unlisted miss", ["utilization"], {}, 1, "FAIL"),
+        ("a listed and an unlisted miss", ["utilization", "pins/edges"],
+         {"floorplan_top_utilization": "why"}, 1, "FAIL"),
+        ("a row with no miss", [], {"floorplan_top_utilization": "why"}, 1, "FAIL"),
+        ("a row for another item", ["pins/edges"], {"floorplan_top_utilization": "why"}, 1, "FAIL"),
+        ("a nested item's row", ["pins/edges"], {"floorplan_top_pins_edges": "why"}, 0, "OPEN"),
+    ]
+    wrong = 0
+    for name, missed, rows, code, word in cases:
+        got, lines = verdict("top", missed, rows)
+        good = got == code and lines[-1].startswith(f"check_floorplan: {word}")
+        wrong += not good
+        print(f"check_floorplan selftest: {'ok  ' if good else 'WRONG'} {name}: exit {got}, {lines[-1]}")
+    print(f"check_floorplan selftest: {'PASS' if not wrong else f'FAIL, {wrong} wrong'}")
+    return 1 if wrong else 0
+
+
 def main():
     parser = argparse.ArgumentParser(description="Hold a placed database to the floorplan and scan targets.")
     parser.add_argument("level", choices=sorted(TARGETS))
     parser.add_argument("database", help="placed .odb, after scan stitching")
     parser.add_argument("--start", help="floorplan .odb that gives the starting utilization of a later database")
+    parser.add_argument("--pending", default=str(ROOT / "signoff" / "pending"),
+                        help="pending list whose floorplan_LEVEL_ITEM rows hold misses open (default: signoff/pending)")
     arguments = parser.parse_args()
     targets = TARGETS[arguments.level]
+    rows = pending_rows(arguments.pending, arguments.level)
 
     blocks = []
     for database in [arguments.database, arguments.start]:
@@ -383,12 +445,13 @@ def main():
     check_layers(arguments.level, targets)
     check_scan(block, targets)
 
-    if misses:
-        print(f"check_floorplan: FAIL, {len(misses)} misses: {', '.join(misses)}", flush=True)
-        return 1
-    print("check_floorplan: PASS", flush=True)
-    return 0
+    code, lines = verdict(arguments.level, misses, rows)
+    print("\n".join(lines), flush=True)
+    return code
 
+
+if __name__ == "__main__" and sys.argv[1:] == ["--selftest"]:
+    sys.exit(selftest())
 
 # run inside OpenROAD's Python, which has odb
 try:
