@@ -421,8 +421,9 @@ Findings
        memory, and the cell count is about 135,000 against about 81,000 at
        the only LANE_COLUMNS that gives 16 pixels a cycle.
      - Reported as measured, not padded or cut.
-     - The floorplan check and the cell count, listed as open items of
-       sign-off
+     - The floorplan check, which prints the top's utilization as an open
+       miss under its row in the pending list, and the cell count, both
+       listed as open items of sign-off
    * - 33
      - A column against one edge closes its bands
      - serious

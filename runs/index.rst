@@ -618,6 +618,27 @@ left out of every whole sign-off run, and ran in DRC runs of their own.
      - 227,156 um2 (21.2%), 14,999 cells
      - `Release runs <release.rst>`__
 
+   * - Lane sign-off, make signoff from a clean checkout (ab5899d)
+     - aw_lane
+     - rebuilt to GDS, whole sign-off, PASS (29 checks), lock compared
+     - +0.269 ns
+     - 0 ns
+     - +0.047 ns
+     - 0
+     - 0 markers
+     - 732,446 um2 (59.5%)
+     - `Lane sign-off <lane_signoff.rst>`__
+   * - Top sign-off, make signoff from a clean checkout (ab5899d)
+     - aw_top
+     - top route 7 rebuilt to GDS on the rebuilt lane, whole sign-off, PASS (30 checks); antenna check 0 markers; floorplan check OPEN on the listed utilization; make signoff exit 0
+     - +0.732 ns
+     - 0 ns
+     - +0.072 ns
+     - 0
+     - 0 markers
+     - 227,156 um2 (21.2%), 14,999 cells
+     - `Top sign-off <top_signoff.rst>`__
+
 The flat timing of both levels on the routed views is recorded in `Flat
 timing <flat_timing.rst>`__. ``runs/signoff.csv`` holds the figures of the
 levels' sign-off runs, written by ``signoff run --record``.

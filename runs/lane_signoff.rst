@@ -260,3 +260,14 @@ a84b41d (6 jobs, beside the top's build) the lane passes again:
    PASS  drc          3 of 3 items passed, 866 s
    PASS  mutants      2 of 2 items passed, 1016 s
    SIGNOFF PASS aw_lane: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The run at ab5899d (6 jobs, beside the top's build) rebuilt the same lane
+again, its ``--record`` left the recorded figures unchanged, and the lane
+passes with the lock comparison:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  drc          3 of 3 items passed, 1229 s
+   PASS  mutants      2 of 2 items passed, 1322 s
+   SIGNOFF PASS aw_lane: 29 passed; not applicable: frozen, rebuilt, levels, faults, record

@@ -362,3 +362,46 @@ minutes, the release runs below having shared the machine for its last 20:
    antenna check: 31 rules, 0 markers
    ANTENNA CHECK PASS
    check_floorplan: MISS utilization: 18.2% of the core outside the lanes at the floorplan, plan 52% within 5 points
+
+Whole run from make signoff at ab5899d
+--------------------------------------
+
+``make signoff SIGNOFF_ARGS=--record SIGNOFF_JOBS=6`` ran again from a clean
+checkout of commit ab5899d, whose floorplan check reads the pending list and
+which changes no design or flow file against a84b41d. Both levels rebuilt
+from an empty build folder to lane route 4 and top route 7, and ``--record``
+left ``runs/signoff.csv`` unchanged at both levels, so every recorded figure
+is that of the run above. The top's sign-off run passes every check, the lock
+comparison included:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  mutants      2 of 2 items passed, 1763 s
+   PASS  lvs          12 of 12 items passed, 1833 s
+   PASS  drc          3 of 3 items passed, 2443 s
+   PASS  levels       1 of 1 items passed, 0 s
+   SIGNOFF PASS aw_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+The project's checks pass on the same databases, and the top's floorplan
+check now prints its one miss as open under its row in ``signoff/pending``,
+so ``make signoff`` ended without an error after 160 minutes (a CI run shared
+the machine for its first 15 minutes, and the lane's release run for 33
+minutes of its second half):
+
+.. code-block:: text
+
+   hold_buffers: PASS, aw_lane hold buffers 1.34% of standard-cell area (limit: under 10%)
+   hold_buffers: PASS, aw_top hold buffers 6.30% of standard-cell area (limit: under 10%)
+   FLAT TIMING PASS
+   antenna check: the deck finished in 38.6 minutes
+   antenna check: 31 rules, 0 markers
+   ANTENNA CHECK PASS
+   check_floorplan: PASS
+   check_floorplan: MISS utilization: 18.2% of the core outside the lanes at the floorplan, plan 52% within 5 points
+   check_floorplan: OPEN, 1 listed miss: utilization
+   SIGNOFF PASS aw_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+   signoff-rc=0
+
+The first ``check_floorplan`` line is the lane's. ``xsim`` and ``scan-sim``
+(2 lane chains and 11 top chains, no mismatch) passed in the same run.
