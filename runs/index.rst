@@ -638,6 +638,26 @@ left out of every whole sign-off run, and ran in DRC runs of their own.
      - 0 markers
      - 227,156 um2 (21.2%), 14,999 cells
      - `Top sign-off <top_signoff.rst>`__
+   * - Lane release run, release 1.2 (ab5899d)
+     - aw_lane
+     - release, PASS (30 checks), own bench 27 of 30 mutants
+     - +0.269 ns
+     - 0 ns
+     - +0.047 ns
+     - 0
+     - 0 markers
+     - 732,446 um2 (59.5%)
+     - `Release runs <release.rst>`__
+   * - Top release run, release 1.2 (ab5899d)
+     - aw_top
+     - release, FAIL on mutants alone (own bench 25 of 30 against 26), 30 checks pass
+     - +0.732 ns
+     - 0 ns
+     - +0.072 ns
+     - 0
+     - 0 markers
+     - 227,156 um2 (21.2%), 14,999 cells
+     - `Release runs <release.rst>`__
 
 The flat timing of both levels on the routed views is recorded in `Flat
 timing <flat_timing.rst>`__. ``runs/signoff.csv`` holds the figures of the

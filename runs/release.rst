@@ -6,6 +6,40 @@ runs, nothing may stand open in the pending list, and the mutant check counts
 the design's own testbench alone. Each level was run from a snapshot of the
 commit named below, on the same databases as its whole run.
 
+Release 1.2
+-----------
+
+Release 1.2 changes no design or flow file against release 1.1: its
+floorplan check reads the pending list. Both release runs ran in the clean
+checkout of commit ab5899d, on the databases that its own ``make signoff``
+had just built and the figures that it had recorded, the lane with 4 jobs
+beside the top's sign-off and the top with 6 jobs beside ``make handoff``.
+
+The lane's run passes all 30 checks in 33 minutes:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 1864 s
+   PASS  mutants      2 of 2 items passed, 1972 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS aw_lane: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The top's run fails on mutants alone, as at releases 1.0 and 1.1, with the
+same draw and the same 25 of 30 caught by the design's own bench, and every
+other check passes:
+
+.. code-block:: text
+
+   PASS  lvs          12 of 12 items passed, 1429 s
+   FAIL  mutants      1 of 2 items passed, 1534 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent, 1 set aside)
+   PASS  drc          3 of 3 items passed, 2116 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF FAIL aw_top (not signed off): 30 passed; failed: mutants; not applicable: frozen, rebuilt, faults
+
+The top is therefore still not signed off at the release bars.
+
 Release 1.1
 -----------
 

@@ -42,6 +42,8 @@ The RTL is frozen. A later change to it needs a reason from a report, a review f
 
 Both levels pass sign-off, but the design is not signed off. `make signoff` on a clean checkout of commit ab5899d gave `SIGNOFF PASS` at `aw_lane` (29 checks) and at `aw_top` (30 checks, including LVS with the lane's inside and the levels check on the lane's passing run), and `xsim`, `scan-sim`, `hold-check`, `flat-timing`, `antenna-check` and the lane's floorplan check passed on the same databases. The top's floorplan check ends `OPEN`: it misses only the starting utilization (18.2% against 52%), which `signoff/pending` lists, so the target ends without an error, as sign-off does with its own listed rows. Any floorplan miss without a row, or a row under which nothing misses, still fails it. `make handoff` then wrote the hand-off views from the same databases, and the merged GDS passed its check. The earlier run at a84b41d built the same databases and ended with an error, on the same miss, before the floorplan check read the pending list.
 
+Release 1.2 is tagged `v1.2`. Against release 1.1 it changes no design or flow file: the floorplan check now reads `signoff/pending`, so `make signoff` ends without an error on the listed utilization miss. Its release runs read the databases of `make signoff` at ab5899d. The lane's passes all 30 checks at the release bars. The top's again fails on mutants alone, 25 of 30 by the design's own bench against the bar of 26, while every other check passes (runs/release.rst). The top is therefore not signed off at the release bars.
+
 Release 1.1 is tagged `v1.1`. Against release 1.0 (`v1.0`) it adds the antenna check and changes the top's route stage, which now puts a diode beside every memory input. The check had found one coefficient memory address net of top route 6 at a cumulative antenna ratio of 230 against 200, which OpenROAD's checker and sign-off's antenna check passed (runs/top_route_7.rst). Its release runs read the databases of `make signoff` at a84b41d. The lane's passes all 30 checks at the release bars. The top's fails on one check, mutants: at a release only the design's own bench counts, and it catches 25 of 30 against the bar of 26, while every other check passes (runs/release.rst). The top is therefore not signed off at the release bars.
 
 Open (see `signoff/pending`):
