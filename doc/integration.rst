@@ -149,7 +149,9 @@ Scan
 The block has 11 scan chains. Chain 2j+k is chain k of lane j (j = 0 to 3,
 k = 0 or 1), chains 8 and 9 are the top's ``clk`` chains and chain 10 its
 ``apb_clk`` chain. To shift, set ``scan_en`` and ``test_mode`` to 1, hold
-both resets high and run both clocks at 40 ns.
+both resets high and run both clocks at 40 ns. Hold ``test_mode`` at 0 except
+in scan test. With it at 1 the clock gates stay open and the block does not
+work.
 
 ==========================  ====================
 Chains                      Flops

@@ -12,9 +12,9 @@ Top-level ports
 All signals except the APB group are sampled and driven on the rising edge of
 ``clk``. The APB group uses ``apb_clk``.
 
-================  =====  =====  ===================================================
+================  =====  =====  ===========================================================
 Port              Dir    Width  Function
-================  =====  =====  ===================================================
+================  =====  =====  ===========================================================
 clk               in     1      core clock, 120 MHz
 rst_n             in     1      core reset, active low, asynchronous assertion
 rin_valid         in     1      raster-in beat valid
@@ -40,10 +40,10 @@ apb_prdata        out    32     APB read data
 apb_pready        out    1      APB ready
 apb_pslverr       out    1      APB error
 scan_en           in     1      scan shift enable
-test_mode         in     1      test mode: reset bypass and clock gates open
+test_mode         in     1      test mode, for scan only: reset bypass and clock gates open
 scan_in           in     11     scan chain inputs
 scan_out          out    11     scan chain outputs
-================  =====  =====  ===================================================
+================  =====  =====  ===========================================================
 
 A transfer takes place on a rising edge of ``clk`` at which valid and ready
 are both 1. ``rin_ready`` and ``mark_ready`` may fall without a transfer, and
@@ -95,13 +95,20 @@ tied to 0 and lane 3's ``e_rin`` outputs are left open.
 APB map
 -------
 
-Every access passes the clock-domain bridge and takes several cycles of both
-clocks, with ``apb_pready`` low meanwhile. An address that is not listed
-completes with ``apb_pslverr`` and has no effect, and so do a write to a
-read-only register and an access whose ``apb_paddr[1:0]`` is not 0. Register writes ignore ``apb_pstrb``. Memory writes use
-it as a byte mask. A complete mark set counts as waiting until the fit's last
-read of it. An ERROR flag that the core sets in the same cycle as a write
-clears it stays set.
+An access whose ``apb_paddr[1:0]`` is not 0, or that is set up during a core
+reset, is refused in the APB half and completes two ``apb_clk`` edges after
+its setup phase, with ``apb_pslverr`` and no effect. Every other access passes
+the clock-domain bridge, with ``apb_pready`` low meanwhile. An access that
+meets no other request completes 5 to 9 ``apb_clk`` edges after its setup
+phase. An address that is not listed completes with ``apb_pslverr`` and has no
+effect, and so does a write to a read-only register. Bits that the table does
+not list read 0, and writes to them have no effect. Register writes ignore
+``apb_pstrb``. Memory writes use it as a byte mask.
+
+STATUS, SLOT_FIT, SLOT_SETTINGS, FIELD_COUNT and ERROR show an event by the
+second ``clk`` edge after it. A complete mark set counts as waiting until the
+fit's last read of it. An ERROR flag that the core sets in the same cycle as a
+write clears it stays set.
 
 =============  ====================  ======  ==========================================
 Address        Name                  Access  Contents
@@ -119,8 +126,8 @@ Address        Name                  Access  Contents
 0x0010         SLOT_SETTINGS         RO      settings valid, one bit a slot
 0x0014         FIELD_COUNT           RO      fields admitted since the core reset
 0x0040-0x0064  SCALE_0 to SCALE_9    RW      SCALE_i at 0x0040 + 4i: [3:0] left shift
-                                             of c_x[i], [19:16] left shift of c_y[i];
-                                             other bits read 0. Reset to 0.
+                                             of c_x[i], [19:16] left shift of c_y[i].
+                                             Reset to 0 by rst_n.
 0x0400-0x07FC  mark memory           RW      256 words, word n at 0x0400 + 4n
 0x0800-0x0BFC  weight memory         RW      256 words, word n at 0x0800 + 4n
 0x1000-0x1FFC  coefficient memory    RW      512 words of 64 bits: the low half of
@@ -130,36 +137,45 @@ Address        Name                  Access  Contents
 
 A write to the low half of coefficient word 16s + 10 with all four strobes
 sets slot s's settings valid when bits 12 to 0 hold 14 to 4,096, and sets
-ERROR.rows otherwise. A write to that half with fewer strobes completes with
-``apb_pslverr`` and has no effect. A
-write to any of words 16s + 10 to 16s + 15 while slot s's settings are valid
-completes with ``apb_pslverr`` and has no effect, so the settings of a queued
-field cannot change under it. Every other memory word can be read and written
-at any time.
+ERROR.rows otherwise. Either way the word is stored and the access completes
+without ``apb_pslverr``. A write to that half with fewer strobes completes
+with ``apb_pslverr`` and has no effect. A write to any of words 16s + 10 to
+16s + 15 while slot s's settings are valid completes with ``apb_pslverr`` and
+has no effect, so the settings of a queued field cannot change under it.
+Every other memory word can be read and written at any time.
 
 Where requests meet
 -------------------
 
 Each single-port memory takes one access a cycle, by fixed priority. A waiting
-APB access holds ``apb_pready`` low until it is served.
+APB access holds ``apb_pready`` low until it is served. The table gives the
+longest such wait, which adds to the access time given in the APB map.
 
-==================  ===========================================  ==================================
-Resource            Order                                        Outcome for the one that waits
-==================  ===========================================  ==================================
-mark memory         fit, then mark port, then APB                mark_ready is 0 from the cycle
-                                                                 before a fit's first mark read
-                                                                 through its last; APB waits
-weight memory       fit, then APB                                APB waits
-coefficient memory  fit, then broadcast, then APB                coef_valid is 0 for a lost cycle;
-                                                                 APB waits
-line-buffer bank    port A writes, port B reads                  never the same address (plan)
-==================  ===========================================  ==================================
+==================  =============================  ==============================================
+Resource            Order                          Outcome for the one that waits
+==================  =============================  ==============================================
+mark memory         fit, then mark port, then APB  mark_ready is 0 from the cycle before a fit's
+                                                   first mark read through its last. APB waits
+                                                   at most 416 clk cycles (256 mark-port writes,
+                                                   then the 160 reads of one fit).
+weight memory       fit, then APB                  APB waits at most 160 clk cycles (the reads
+                                                   of one fit).
+coefficient memory  fit, then broadcast, then APB  coef_valid is 0 for a lost cycle. APB waits
+                                                   at most 19 clk cycles (a broadcast with two
+                                                   lost cycles, then the read of the next
+                                                   field's row count).
+line-buffer bank    port A writes, port B reads    never the same address (plan)
+==================  =============================  ==============================================
 
 An APB write and a fit or mark-port write to the same memory word take
 effect in the order in which they are granted, which the APB master cannot
 see. While the APB access waits, either value can therefore result. APB can
 overwrite a mark set or coefficients that the core is using, and the core then
 uses the new contents from the access on.
+
+A SCALE_i write during a fit applies to coefficient i if it lands before the
+fit reads that coefficient's last mark, and from the next fit otherwise.
+Either shift can therefore result, the same one for both axes.
 
 Other cases:
 
@@ -169,7 +185,8 @@ Other cases:
   n-32, that is until field n-32's broadcast ends.
 - Field without coefficients. The first beat of field n waits, with
   ``rin_ready`` low, until slot n mod 32 has both its fit and its settings
-  valid. Beats within a field never wait for this.
+  valid. Beats within a field never wait for this. Once both marks are valid,
+  ``rin_ready`` rises 4 cycles later, or 5 when a cycle is lost to the fit.
 - Short field. A row count below 14 or above 4,096 is refused as above, so a
   field always has 14 rows or more.
 - Empty set. ``mark_last`` on the first word of a set gives a count of 1. A set
@@ -182,23 +199,26 @@ Resets
 Event                     Effect
 ========================  =============================================================
 rst_n low                 The core and all four lanes reset at once. rin_ready,
-                          mark_ready and wout_valid are 0 from the next edge until
-                          the reset ends. Fit and settings marks, the mark ring, the
-                          field and set counters and ERROR clear. Memory contents
-                          stay. Beats in flight are lost: a row being sent is cut
-                          at the reset, and nothing from before the reset is sent
-                          after it ends.
+                          mark_ready and wout_valid fall as rst_n falls, so they are
+                          0 at every clk edge until the reset ends. Fit and settings
+                          marks, the mark ring, the field and set counters, ERROR
+                          and the SCALE registers clear. Memory contents stay.
+                          Beats in flight are lost: a row being sent is cut at the
+                          reset, and nothing from before the reset is sent after it
+                          ends.
 rst_n high again          Released through a two-stage synchronizer. The first field
                           after it is field 0 and takes mark set 0.
 APB access in core reset  Completes with apb_pslverr and has no effect, whether it
-                          started during the reset or was waiting when it began. A
-                          write that the core granted before rst_n fell has taken
-                          effect. The APB half keeps its own copy of the core
-                          reset, asserted with rst_n and released two apb_clk
-                          edges after rst_n rises. An access whose setup phase is
-                          on the first apb_clk edge after rst_n rises is refused,
-                          one on the third or a later edge is served, and one on
-                          the second edge can go either way.
+                          started during the reset or was waiting when it began. An
+                          access whose answer apb_pready already showed when rst_n
+                          fell completes with that answer. A write that the core
+                          granted before rst_n fell has taken effect. The APB half
+                          keeps its own copy of the core reset, asserted with rst_n
+                          and released two apb_clk edges after rst_n rises. An
+                          access whose setup phase is on the first apb_clk edge
+                          after rst_n rises is refused, one on the third or a later
+                          edge is served, and one on the second edge can go either
+                          way.
 apb_rst_n low             The APB half of the bridge returns to idle at once, and
                           apb_pready and apb_pslverr are 1, so an access during the
                           reset is refused. The stream, the fit and the registers

@@ -263,11 +263,13 @@ does its 16th mark.
 Register SCALE_i (i = 0 to 9) holds the scale of coefficient i: bits 3 to 0
 are the left shift s_x[i] for c_x[i] and bits 19 to 16 the left shift s_y[i]
 for c_y[i]. The shifts sit in registers rather than in the weight memory, so
-that the fit still reads one weight word a cycle for 160 cycles.
-Least-squares weights for the v terms grow as the field gets
-shorter than 4,096 rows (a 1,024-row field with a 4 x 4 mark grid needs weights
-up to about 217 for v^3), so the host scales such a row of weights down by
-2^s to fit the format, and the fit scales the sum back up.
+that the fit needs no extra weight reads. Least-squares weights for the v
+terms grow as the field gets shorter than 4,096 rows (a 1,024-row field with a
+4 x 4 mark grid needs weights up to about 217 for v^3), so the host scales
+such a row of weights down by 2^s to fit the format, and the fit scales the
+sum back up. Below about 100 rows a full cubic from a 4 x 4 grid no longer
+fits the format even at s = 15. For such fields, leave out the v^3 term, and
+under about 21 rows the v^2 term as well, by setting their weights to 0.
 
 The fit of set n starts once the set is complete, every earlier set has been
 fitted, and slot n mod 32 is free. For coefficient i (0 to 9) it forms
@@ -281,7 +283,10 @@ in units of 2^-16 pixel, where sat32 saturates to the signed 32-bit range.
 Marks at or above the set's count contribute nothing, whatever the memory
 holds. MAC 0 forms c_x and MAC 1 c_y. The fit writes word 16s + i =
 {c_y[i], c_x[i]} for i = 0 to 9 and then marks the slot's fit valid. The set's
-ring position is free again once the fit has read it.
+ring position is free again once the fit has read it. A fit reads one mark
+word and one weight word a cycle for 160 cycles, the first of them three
+cycles after it starts. It marks the slot's fit valid 170 cycles after it
+starts, and the next fit can start one cycle later.
 
 Settings. Word 10 of a slot holds the field's row count N in bits 12 to 0.
 Words 11 to 15 are reserved: stored, broadcast and not used. A write to the
@@ -294,9 +299,10 @@ Admission and broadcast. The field sequencer holds the next field's first
 beat (``rin_ready`` low) until both its fit and its settings are valid. It
 then admits the beat and broadcasts the slot's words 0 to 15 to the lanes on
 the coefficient bus. A cycle in which the fit has the coefficient memory is
-lost (``coef_valid`` low), and lanes place words by ``coef_index``. When the
-broadcast ends, both valid marks of the slot are cleared, and the slot is free
-for field n+32.
+lost (``coef_valid`` low), and lanes place words by ``coef_index``. The
+broadcast ends 16 to 18 cycles after the cycle that follows the transfer of
+the field's first beat, with at most two cycles lost to the fit. Both valid
+marks of the slot are then cleared, and the slot is free for field n+32.
 
 Each lane keeps the broadcast words as its pending set and makes it active
 when it starts output row 0 of the field, 12 rows after the field's first
