@@ -9,6 +9,7 @@ from pathlib import Path
 INSERTION_LIMIT_NS = 5.1
 PORT_OFFSET_LIMIT_NS = 0.3
 PORT_SPREAD_LIMIT_NS = 0.8
+NEIGHBOUR_PORTS = ["raster_in", "rin_ready", "wout", "mark_in", "mark_ready"]
 HOPS = ["rin:top>lane0", "rin:lane0>lane1", "rin:lane1>lane2", "rin:lane2>lane3",
         "wout:lane0>lane1", "wout:lane1>lane2", "wout:lane2>lane3", "wout:lane3>top"]
 
@@ -29,6 +30,9 @@ def read_session(folder):
         elif words[0] == "hop":
             hop, check, slack, failing = words[1:]
             session["hops"][(hop, check)] = None if slack == "none" else float(slack)
+        elif words[0] == "neighbour":
+            ports, check, slack, failing = words[1:]
+            session.setdefault("neighbours", {})[(ports, check)] = None if slack == "none" else float(slack)
         else:
             session[words[0]] = " ".join(words[1:])
     return session
@@ -129,6 +133,29 @@ def main():
                 misses.append(f"{name}: hold slack {slack:.3f} ns on hop {hop}")
         say(row)
     say()
+
+    # stream and mark ports against the neighbours' registers
+    functional = {name: session for name, session in sessions.items() if session["mode"] == "func"}
+    if functional:
+        say("Slack of the stream and mark ports against the neighbours' port registers (ns), setup / hold")
+        say(f"{'ports':<12}" + "".join(
+            f"{name + ' at ' + session.get('neighbour_arrival', '?')[:4]:>22}" for name, session in functional.items()))
+        for ports in NEIGHBOUR_PORTS:
+            row = f"{ports:<12}"
+            for name, session in functional.items():
+                figures = []
+                for check in ("setup", "hold"):
+                    slack = session.get("neighbours", {}).get((ports, check))
+                    if slack is None:
+                        figures.append("none")
+                        misses.append(f"{name}: no {check} path between {ports} and the neighbours")
+                        continue
+                    figures.append(f"{slack:.3f}")
+                    if slack < 0:
+                        misses.append(f"{name}: {check} slack {slack:.3f} ns on {ports} against the neighbours")
+                row += f"{' / '.join(figures):>22}"
+            say(row)
+        say()
 
     # insertion and port registers
     say(f"Clock insertion at flops and memory clock pins (ns), limit {INSERTION_LIMIT_NS}")

@@ -260,6 +260,59 @@ foreach cell $reached {
 close $port_registers
 puts "flat timing: $count port register clock pins"
 
+# Time the stream and mark ports against the neighbours' port registers, each
+# neighbour a virtual clock at their arrival after the clk pin (5.0 ns at slow,
+# 2.2 ns at fast) with 5% either way, as the interface states. This stands
+# apart from the SDC's own budgets for these ports.
+if {$mode eq "func"} {
+  set arrival [dict get {slow 5.0 fast 2.2} $corner]
+  set period [get_property [get_clocks clk] period]
+  set neighbours {
+    raster {rin_valid rin_sof rin_data*} 3.8 rin_ready 3.8
+    blanker {} 0.0 {wout_valid wout_sof wout_data*} 4.2
+    mark {mark_valid mark_last mark_data*} 3.3 mark_ready 3.3
+  }
+  foreach {side inputs input_budget outputs output_budget} $neighbours {
+    set clock neighbour_$side
+    create_clock -name $clock -period $period
+    set_clock_latency -min [expr {0.95 * $arrival}] [get_clocks $clock]
+    set_clock_latency -max [expr {1.05 * $arrival}] [get_clocks $clock]
+    set_clock_uncertainty -setup 0.25 [get_clocks $clock]
+    set_clock_uncertainty -hold 0.05 [get_clocks $clock]
+    if {[llength $inputs]} {
+      set_input_delay -add_delay -clock $clock -max $input_budget [get_ports $inputs]
+      set_input_delay -add_delay -clock $clock -min 0.0 [get_ports $inputs]
+    }
+    set_output_delay -add_delay -clock $clock -max $output_budget [get_ports $outputs]
+    set_output_delay -add_delay -clock $clock -min 0.0 [get_ports $outputs]
+  }
+  puts [format "flat timing: neighbours' port registers at %.3f ns, %.3f to %.3f ns with 5%%" \
+    $arrival [expr {0.95 * $arrival}] [expr {1.05 * $arrival}]]
+  puts $figures [format "neighbour_arrival %.4f" $arrival]
+  file delete $out/neighbours.rpt
+  foreach {name clock direction} {
+    raster_in neighbour_raster from rin_ready neighbour_raster to
+    wout neighbour_blanker to
+    mark_in neighbour_mark from mark_ready neighbour_mark to
+  } {
+    foreach {check side} {setup max hold min} {
+      set worst [find_timing_paths -$direction [get_clocks $clock] -path_delay $side -group_path_count 1]
+      if {![llength $worst]} {
+        puts $figures "neighbour $name $check none 0"
+        puts "flat timing: no $check path $direction $clock"
+        continue
+      }
+      set slack [get_property [lindex $worst 0] slack]
+      set failing [find_timing_paths -$direction [get_clocks $clock] -path_delay $side -slack_max 0 \
+        -group_path_count 10000 -endpoint_path_count 1]
+      puts $figures [format "neighbour %s %s %.4f %d" $name $check $slack [llength $failing]]
+      puts [format "flat timing: %-10s %-5s against the neighbours, slack %.3f ns, %d endpoints failing" \
+        $name $check $slack [llength $failing]]
+      report_checks -$direction [get_clocks $clock] -path_delay $side -digits 3 >> $out/neighbours.rpt
+    }
+  }
+}
+
 puts $figures "complete"
 close $figures
 puts "flat timing: wrote $out"

@@ -381,6 +381,10 @@ estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
 
+# Keep the gaps to the neighbours in the database, since the later stages read the SDC before their
+# parasitics, and the tree's mean would then come out short.
+odb::dbStringProperty_create $block neighbour_gaps $::neighbour_gaps
+
 # repair setup, then hold with a margin, at both corners
 set before [dict create]
 foreach inst [$block getInsts] {

@@ -10,6 +10,7 @@ foreach corner [sta::scenes] {
 }
 read_db $::env(BUILD_DIR)/6_route.odb
 set ::clock_tree_built 1
+set ::env(NEIGHBOUR_GAPS) [[odb::dbStringProperty_find [ord::get_db_block] neighbour_gaps] getValue]
 source $::env(FLOW_DIR)/common/constraints.tcl
 
 set reports $::env(BUILD_DIR)/reports

@@ -9,6 +9,7 @@ foreach corner [sta::scenes] {
 }
 read_db $::env(BUILD_DIR)/5_cts.odb
 set ::clock_tree_built 1
+set ::env(NEIGHBOUR_GAPS) [[odb::dbStringProperty_find [ord::get_db_block] neighbour_gaps] getValue]
 source $::env(FLOW_DIR)/common/constraints.tcl
 
 set reports $::env(BUILD_DIR)/reports
@@ -98,6 +99,14 @@ if {![regexp {\nTotal\s+(\d+)\s+(\d+)\s+([\d.]+)%\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+
 
 # time on the global routes
 estimate_parasitics -global_routing
+
+# Measure the gaps to the neighbours again on the global routes, which bring the tree's mean at
+# the fast corner within 0.04 ns of its extracted value (0.10 ns at placement in top route 8),
+# and keep them for the final stage.
+set ::neighbour_gaps [neighbour_gaps]
+set_stream_budgets $::stream_reference {*}$::neighbour_gaps
+[odb::dbStringProperty_find $block neighbour_gaps] setValue $::neighbour_gaps
+
 report_checks -path_delay max -scenes slow -group_path_count 10 -fields {slew cap fanout} -digits 3 \
   > $reports/6_global_route_setup.rpt
 report_checks -path_delay min -scenes fast -group_path_count 10 -format end -digits 3 \

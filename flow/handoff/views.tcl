@@ -79,8 +79,9 @@ foreach line [split [read $source] "\n"] {
 close $source
 close $sdc
 set ::clock_tree_built 1
-read_sdc $::env(WORK)/${design}_$view.sdc
+set ::env(CORNER) $corner
 read_spef $::env(SPEF)
+read_sdc $::env(WORK)/${design}_$view.sdc
 
 # write the corner's timing view with the routed tree's latency in its arcs
 write_timing_model -library_name ${design}_$view -cell_name $design $out

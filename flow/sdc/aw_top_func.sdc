@@ -32,23 +32,75 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 set bus [at_mean_arrival apb_clk]
 
-# raster in
-set raster_inputs [get_ports {rin_valid rin_sof rin_data*}]
-set_input_delay {*}$core -max 3.8 $raster_inputs
-set_input_delay {*}$core -min 0.0 $raster_inputs
-set_output_delay {*}$core -max 3.8 [get_ports rin_ready]
-set_output_delay {*}$core -min 0.0 [get_ports rin_ready]
+# Stream and mark budgets count from the neighbours' port registers, which are
+# clocked at these times after the clk pin, within 5% either way. The gap from
+# this block's mean arrival to them is the neighbours' latest arrival less this
+# block's earliest, because the timer credits the tree that a port register
+# shares with the reference register. It is added to the maximum input delays
+# and taken off the minimum output delays. Before the tree, the block's mean
+# is taken as the tree's aim (the top's flops at 4.6 ns at slow, 92% of the
+# neighbours' time). With both corners loaded, as in the flow, the inputs take
+# the larger gap, where setup binds, and the outputs the smaller, where hold
+# binds.
+proc ::neighbour_gaps {} {
+  set arrivals {slow 5.0 typ 3.2 fast 2.2}
+  set gaps {}
+  foreach scene [sta::scenes] {
+    set names [list $scene]
+    foreach variable {SIGNOFF_CORNER CORNER} {
+      if {[info exists ::env($variable)]} {
+        lappend names $::env($variable)
+      }
+    }
+    set mean [mean_clock_arrival clk $scene]
+    if {![regexp {(slow|typ|fast)} $names -> corner]} {
+      if {$mean != 0.0} {
+        error "no neighbour arrival for the corner $names"
+      }
+      # Synthesis reads the SDC in one unnamed corner, with the slow library.
+      set corner slow
+    }
+    set arrival [dict get $arrivals $corner]
+    if {$mean == 0.0} {
+      set mean [expr {0.92 * $arrival}]
+    }
+    lappend gaps [expr {1.05 * $arrival - 0.95 * $mean}]
+  }
+  return [list [tcl::mathfunc::max {*}$gaps] [tcl::mathfunc::min {*}$gaps]]
+}
 
-# warped out
-set_output_delay {*}$core -max 4.2 [get_ports wout_*]
-set_output_delay {*}$core -min 0.0 [get_ports wout_*]
+# Set the stream and mark budgets, again whenever the gaps are measured anew.
+proc ::set_stream_budgets {reference input_gap output_gap} {
+  puts [format "Neighbour gaps on the stream and mark ports: %.3f ns in, %.3f ns out" $input_gap $output_gap]
 
-# mark in
-set mark_inputs [get_ports {mark_valid mark_last mark_data*}]
-set_input_delay {*}$core -max 3.3 $mark_inputs
-set_input_delay {*}$core -min 0.0 $mark_inputs
-set_output_delay {*}$core -max 3.3 [get_ports mark_ready]
-set_output_delay {*}$core -min 0.0 [get_ports mark_ready]
+  # raster in
+  set raster_inputs [get_ports {rin_valid rin_sof rin_data*}]
+  set_input_delay {*}$reference -max [expr {3.8 + $input_gap}] $raster_inputs
+  set_input_delay {*}$reference -min 0.0 $raster_inputs
+  set_output_delay {*}$reference -max 3.8 [get_ports rin_ready]
+  set_output_delay {*}$reference -min [expr {-$output_gap}] [get_ports rin_ready]
+
+  # warped out
+  set_output_delay {*}$reference -max 4.2 [get_ports wout_*]
+  set_output_delay {*}$reference -min [expr {-$output_gap}] [get_ports wout_*]
+
+  # mark in
+  set mark_inputs [get_ports {mark_valid mark_last mark_data*}]
+  set_input_delay {*}$reference -max [expr {3.3 + $input_gap}] $mark_inputs
+  set_input_delay {*}$reference -min 0.0 $mark_inputs
+  set_output_delay {*}$reference -max 3.3 [get_ports mark_ready]
+  set_output_delay {*}$reference -min [expr {-$output_gap}] [get_ports mark_ready]
+}
+
+# A flow stage that reads this file before its parasitics passes the gaps
+# that an earlier stage measured in NEIGHBOUR_GAPS.
+if {[info exists ::env(NEIGHBOUR_GAPS)]} {
+  set ::neighbour_gaps $::env(NEIGHBOUR_GAPS)
+} else {
+  set ::neighbour_gaps [neighbour_gaps]
+}
+set ::stream_reference $core
+set_stream_budgets $core {*}$::neighbour_gaps
 
 # APB
 set apb_inputs [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata* apb_pstrb*}]
