@@ -16,6 +16,44 @@ set reports $::env(BUILD_DIR)/reports
 file mkdir $reports
 set block [ord::get_db_block]
 
+# Size up the buffer of each output whose pin stands over a memory, because its wire has to climb
+# round the memory. On top route 8 the wire of apb_prdata[0], over the weight memory, came out at
+# 326 fF after detailed routing, against 300 fF for its sg13g2_buf_1, where global routing had
+# left it within the repair's margin.
+set memory_spans {}
+foreach inst [$block getInsts] {
+  if {[string match RM_IHPSG13_* [[$inst getMaster] getName]]} {
+    set box [$inst getBBox]
+    lappend memory_spans [list [$box xMin] [$box xMax]]
+  }
+}
+set port_driver_master [[ord::get_db] findMaster sg13g2_buf_4]
+set sized 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL"} {
+    continue
+  }
+  set box [$bterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set over 0
+  foreach span $memory_spans {
+    if {$x >= [lindex $span 0] && $x <= [lindex $span 1]} {
+      set over 1
+    }
+  }
+  set driver [$net getFirstOutput]
+  if {!$over || $driver eq "NULL"} {
+    continue
+  }
+  set inst [$driver getInst]
+  if {[[$inst getMaster] getName] in {sg13g2_buf_1 sg13g2_buf_2}} {
+    $inst swapMaster $port_driver_master
+    incr sized
+  }
+}
+puts "Output buffers sized up under memories: $sized"
+
 # The lane's abstract has no antenna values, so no repair here sees the wires that cross its edge.
 # Put a diode beside each lane input and beside each gate of the top that a lane drives.
 set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
@@ -140,12 +178,20 @@ if {$overflow > 0} {
 # 0.609 ns and a mark memory output at 66.4 fF against 64 fF, each on a two-pin net along the
 # crowded band under the memories, so both margins are now wider. The first run also found the
 # fit's y multiplier 0.352 ns short of setup.
+#
+# Hold on the stream and mark outputs is repaired against a gap 0.25 ns wider than measured. On
+# top route 8 the global routes put the egress registers' clock 0.17 ns later at fast than the
+# extraction did (1.983 against 1.814 ns) and the gap came out 0.033 ns short, so sign-off found
+# warped out 0.086 ns short of hold where this stage had seen it pass by 0.132 ns.
+lassign $::neighbour_gaps input_gap output_gap
+set_stream_budgets $::stream_reference $input_gap [expr {$output_gap + 0.25}]
 global_route -start_incremental
 repair_design -slew_margin 55 -cap_margin 35
 repair_timing -setup -setup_margin 0.2 -verbose
 repair_timing -hold -hold_margin 0.1 -verbose
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/6_route_congestion_repaired.rpt
+set_stream_budgets $::stream_reference {*}$::neighbour_gaps
 estimate_parasitics -global_routing
 set lines {}
 foreach scene {slow fast} {
