@@ -130,13 +130,17 @@ Findings
        while the neighbouring blocks clock at 5 ns. Raster in loses 2.5 ns of
        its 3.8 ns, and warped out changes before the blanker driver samples
        it.
-     - Every register of the block is clocked at 4.6 to 5.0 ns at the slow
-       corner.
-     - The top's clock reports in the *Top clock trunk* and *Top route*
-       records. After routing the top's flops are at 4.595 to 4.985 ns at
-       slow, and the lane registers at 3.797 to 5.075 ns, because the lane
-       tree is not padded. The flat timing script is written and has run
-       only on placement estimates, and sign-off's clocks check is pending.
+     - The top's trunk clocks its port registers late, at 4.392 to 4.523 ns
+       at slow, and the stream and mark budgets count from the neighbours'
+       registers at 5.0 ns (slow), 3.2 ns (typical) and 2.2 ns (fast), 5%
+       either way. The gap comes out of raster in's and mark in's budgets,
+       and hold delay on warped out, rin_ready and mark_ready covers it.
+     - Flat timing times these ports against virtual clocks at the
+       neighbours' arrivals at slow and fast, and the top's sign-off against
+       the SDC's gaps, in make signoff at e3b2d59 (*Top route 8*): least
+       setup +0.942 ns (raster in, slow), least hold +0.164 ns (warped out,
+       fast). The same check fails top route 7 by 0.690 ns on warped-out
+       hold.
    * - 9
      - Three requesters on one single-port memory have no order
      - moderate
@@ -154,10 +158,10 @@ Findings
        where sign-off allows 0.3 ns (0.5 ns with macros).
      - Registers on port paths are held within 0.3 ns of their clock's mean
        arrival at both corners.
-     - The clocks check of both levels' sign-off runs in make signoff (port
-       skew 0.142 ns at the top and 0.133 ns in the lane), and flat timing
-       in the same run (port registers 0.180 ns apart, within 0.120 ns of
-       their mean at slow)
+     - The clocks check of both levels' sign-off runs in make signoff at
+       e3b2d59 (port skew 0.128 ns at the top and 0.133 ns in the lane), and
+       flat timing in the same run (port registers 0.131 ns apart, within
+       0.066 ns of their mean at slow)
    * - 11
      - The top can't reach 52% utilization
      - moderate

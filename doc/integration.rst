@@ -55,35 +55,48 @@ Clocks
 ``clk`` runs at 120 MHz (8.33 ns) and ``apb_clk`` at 50 MHz (20 ns),
 asynchronous to each other. In scan shift both run at 25 MHz (40 ns).
 
-The block's tree starts at the ``clk`` pin and clocks its port registers
-late, at about the time that the rasterizer and the blanker driver clock
-theirs, because the block exchanges data with them system-synchronously and
-its port budgets assume it. You must therefore clock the registers on the
-other side of the stream and mark ports at about 5 ns after the ``clk`` pin at
-the slow corner. The arrivals after the ``clk`` pin at the slow corner are:
+The block exchanges data with the rasterizer and the blanker driver
+system-synchronously. Its stream and mark budgets count from the registers on
+the other side of those ports, which you must clock at these times after the
+``clk`` pin:
+
+=======  ===========================
+Corner   Neighbours' port registers
+=======  ===========================
+slow     5.0 ns
+typical  3.2 ns
+fast     2.2 ns
+=======  ===========================
+
+Each may be 5% earlier or later, as the block's own tree may. The typical and
+fast times are the slow one scaled as the block's tree scales between the
+corners (its flops' mean is 4.520, 2.857 and 1.954 ns). The block clocks its
+own port registers earlier, so it takes the difference from the input
+budgets and holds its outputs past your latest edge (see Port timing). The
+arrivals after the ``clk`` pin at the slow corner are:
 
 =====================================  ==========================  ==============================
 Pins                                   Arrival                     Run record
 =====================================  ==========================  ==============================
-Lane clk pins, midpoint                2.496 to 2.596 ns           *Top route 7*
-Top memory clock pins, midpoint        4.033 to 4.118 ns           *Top route 7*
-Top port registers, midpoint           4.329 to 4.509 ns,          *Top route 7*
-                                       mean 4.389 ns
-Top flops, mean and skew               4.471 ns, skew 0.297 ns     *Top sign-off*, make signoff
-Port registers, spread and             0.180 ns apart, within      *Flat timing*, top route 7
-offset from their mean                 0.120 ns of the mean        on lane route 4
-Latest flop or memory clock pin,       4.891 ns                    *Flat timing*, top route 7
+Lane clk pins, midpoint                2.603 to 2.630 ns           *Top route 8*
+Top memory clock pins, midpoint        4.065 to 4.134 ns           *Top route 8*
+Top port registers, midpoint           4.392 to 4.523 ns,          *Top route 8*
+                                       mean 4.457 ns
+Top flops, mean and skew               4.520 ns, skew 0.287 ns     *Top sign-off*, make signoff
+Port registers, spread and             0.131 ns apart, within      *Flat timing*, top route 8
+offset from their mean                 0.066 ns of the mean        on lane route 4
+Latest flop or memory clock pin,       4.923 ns                    *Flat timing*, top route 8
 late and derated                                                   on lane route 4
 =====================================  ==========================  ==============================
 
-The midpoint arrivals are those of the final stage of top route 7 as
-``make signoff`` rebuilt it, and the flat timing figures come from the flat
-timing run in the same ``make signoff`` (*Flat timing*, section Top route 7 on
-lane route 4, from make signoff). At the fast corner the port registers are
-0.089 ns apart, within 0.056 ns of their mean, and the latest clock pin is
-reached at 2.174 ns. The top's sign-off run places its port registers within
-0.142 ns of the mean of all its flops. Inside the lane, its sign-off run in
-``make signoff`` reports a clock latency of 2.112 ns (*Lane sign-off*). The
+The midpoint arrivals are those of the final stage of top route 8 in
+``make signoff`` at commit e3b2d59, and the flat timing figures come from the
+flat timing run in the same ``make signoff`` (*Flat timing*, section Top
+route 8 on lane route 4). At the fast corner the port registers are 0.049 ns
+apart, within 0.026 ns of their mean, and the latest clock pin is reached at
+2.181 ns. The top's sign-off run places its port registers within 0.128 ns of
+the mean of all its flops. Inside the lane, its sign-off run in ``make
+signoff`` reports a clock latency of 2.112 ns (*Lane sign-off*). The
 specification allows 5.1 ns of insertion and 0.8 ns of spread.
 
 Resets
@@ -116,9 +129,13 @@ synchronizers, and the tester must hold both resets high.
 Port timing
 -----------
 
-Budgets count from the mean clock arrival at the block's port registers, with
-minimum delays of 0 ns. They assume a sg13g2_buf_4 driving each input and a
-20 fF load on each output.
+The stream and mark budgets count from the neighbours' port registers at the
+times given under Clocks, and the other budgets from the mean clock arrival at
+the block's own registers of their clock. Minimum delays are 0 ns. The
+budgets assume a sg13g2_buf_4 driving each input and a 20 fF load on each
+output. An input budget is the time from the clock edge at the register on
+the other side to the data at the block's pin, and an output budget the time
+that the data may take from the block's pin to that register.
 
 ===========  ====================================================  ========  =========  ==========
 Interface    Ports                                                 Clock     Input      Output
@@ -132,6 +149,27 @@ Test         scan_en, test_mode, scan_in, scan_out                 clk or    3.3
                                                                    apb_clk
 All ports    in scan shift                                         40 ns     10 ns      10 ns
 ===========  ====================================================  ========  =========  ==========
+
+The block's SDC counts every budget from its own mean arrival, as sign-off
+does, and for the stream and mark ports adds the gap to the neighbours, your
+latest arrival less the block's earliest (1.05 x 5.0 - 0.95 x 4.520 ns at
+slow), to the maximum input delays and takes it off the minimum output delays.
+The top's sign-off run measures it at 0.956 ns at slow, 0.646 ns at typical
+and 0.454 ns at fast. Flat timing times these ports against your registers
+directly, at 5.0 and 2.2 ns with 5% either way, and finds at least:
+
+=============  ==================  ==================
+Ports          Setup (slow)        Hold (fast)
+=============  ==================  ==================
+Raster in      +0.942 ns           +0.423 ns
+rin_ready      +1.856 ns           +0.334 ns
+Warped out     +1.504 ns           +0.164 ns
+Mark in        +1.097 ns           +0.375 ns
+mark_ready     +2.531 ns           +0.312 ns
+=============  ==================  ==================
+
+The figures come from the flat timing run of ``make signoff`` at commit
+e3b2d59 (*Top route 8*). Every hold slack at slow is larger than at fast.
 
 Warped out has no ready. The blanker driver must take each beat in the cycle
 in which ``wout_valid`` is 1. Chain 10 (``scan_in[10]``, ``scan_out[10]``)

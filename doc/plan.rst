@@ -652,9 +652,12 @@ Insertion. Every register and memory clock pin of the block is clocked within
 the specification's limit of 5.1 ns after the clk port at the slow corner,
 counted with late arrivals and the 5% derate, as flat timing counts them.
 The rasterizer and the blanker driver clock their registers at about 5 ns and
-exchange data with the warper system-synchronously. A tree that clocked the
-port registers at 2.5 ns would take 2.5 ns of raster in's 3.8 ns budget, and
-warped out would change before the blanker driver samples it.
+exchange data with the warper system-synchronously, and the stream and mark
+budgets count from their registers (section Budgets). Every nanosecond by
+which the top clocks its port registers earlier is taken from raster in's and
+mark in's budgets and must be added as hold delay on warped out, rin_ready and
+mark_ready. A tree that clocked the port registers at 2.5 ns would leave raster
+in 1.3 ns of its 3.8 ns.
 
 The lane's tree is left as clock-tree synthesis builds it, balanced within the
 lane and not padded towards a target. It is identical in all four instances,
@@ -667,29 +670,29 @@ by the lane's timing view, because the latest registers lie about 0.19 ns
 after their mean and the derate adds 5%.
 
 The routed trees give these arrivals after the clk port at the slow corner.
-The midpoint arrivals are those of the final stage of top route 7 as
-``make signoff`` rebuilt it at commit a84b41d (run record *Top route 7*). The
-latest register's arrival is late and derated, from the flat timing run in the
-same ``make signoff`` (run record *Flat timing*, section Top route 7 on lane
-route 4, from make signoff).
+The midpoint arrivals are those of the final stage of top route 8 in
+``make signoff`` at commit e3b2d59 (run record *Top route 8*). The latest
+register's arrival is late and derated, from the flat timing run in the same
+``make signoff`` (run record *Flat timing*, section Top route 8 on lane
+route 4).
 
 ===============================  =========================  =======================
 Pins                             Arrival, min / mean / max  Off their mean, at most
 ===============================  =========================  =======================
-Lane clk pins, at the top        2.496 / 2.568 / 2.596 ns
-Lane registers, by the views     3.687 / 4.180 / 4.629 ns
-Top flops                        4.305 / 4.471 / 4.601 ns   0.166 ns
-Top port registers               4.329 / 4.389 / 4.509 ns   0.120 ns
-Top memories                     4.033 / 4.068 / 4.118 ns
-Latest register, flat timing     4.891 ns
+Lane clk pins, at the top        2.603 / 2.618 / 2.630 ns
+Lane registers, by the views     3.794 / 4.230 / 4.663 ns
+Top flops                        4.357 / 4.520 / 4.644 ns   0.163 ns
+Top port registers               4.392 / 4.457 / 4.523 ns   0.066 ns
+Top memories                     4.065 / 4.103 / 4.134 ns
+Latest register, flat timing     4.923 ns
 ===============================  =========================  =======================
 
 Every flop and memory clock pin is within the limit of 5.1 ns. The flat
-timing run finds the same port-register arrivals, 0.180 ns apart, against the
-specification's spread of 0.8 ns. At the fast corner they are 0.089 ns apart
-and the latest register is clocked at 2.174 ns. The top's sign-off run in
-``make signoff`` gives the same mean of 4.471 ns for the top's flops, with a
-skew of 0.297 ns. The lane registers spread wider than the top's, because the
+timing run finds the same port-register arrivals, 0.131 ns apart, against the
+specification's spread of 0.8 ns. At the fast corner they are 0.049 ns apart
+and the latest register is clocked at 2.181 ns. The top's sign-off run in
+``make signoff`` gives the same mean of 4.520 ns for the top's flops, with a
+skew of 0.287 ns. The lane registers spread wider than the top's, because the
 lane tree is not padded and its own spread adds to the trunk's.
 
 The memory clock pins are taken early to gain read margin. In the lane each
@@ -718,9 +721,11 @@ stitched by location after global placement. The lane's chains hold 2,456 and
 Budgets
 -------
 
-Port budgets at the top count from the mean clock arrival at the port
-registers, with minimum delays of 0 ns, a sg13g2_buf_4 driver and a 20 fF
-load:
+The stream and mark budgets at the top count from the neighbours' port
+registers, which are clocked N = 5.0 ns after the clk pin at slow, 3.2 ns at
+typical and 2.2 ns at fast, within 5% either way. The other budgets count
+from the mean clock arrival at the top's registers of their clock. Minimum
+delays are 0 ns, with a sg13g2_buf_4 driver and a 20 fF load:
 
 ==================  ===================  =====================
 Interface           Budget (func)        Clock
@@ -732,6 +737,20 @@ APB                 8.0 ns in and out    apb_clk
 Other ports         3.3 ns               clk
 Every port (shift)  10 ns in and out     40 ns clock
 ==================  ===================  =====================
+
+Sign-off counts every budget from the mean arrival M at the registers, so the
+SDC adds the gap G = 1.05 N - 0.95 M, the neighbours' latest arrival less the
+top's earliest, to the stream and mark inputs' maximum delays and takes it
+off the outputs' minimum delays. The timer credits the tree that a port
+register shares with the reference register, which can be nearly all of it,
+so M enters at its earliest. Where the two share less, G is conservative by up
+to 0.1 M. With M = 4.520 ns at slow, G is 0.956 ns (top route 8), and raster in's
+path from the pin to its register has 8.33 - 3.8 - 0.25 - G = 3.32 ns, less
+the register's setup time. The SDC measures M in every session. In the flow, which loads both
+corners at once, the inputs take the larger gap and the outputs the smaller,
+and the route stage repairs the outputs' hold against a gap 0.25 ns wider,
+because its global routes read the egress registers' clock late (run record
+*Top route 8*).
 
 Every lane port is registered inside the lane, except clk, rst_n, lane_index
 and scan. The lane's budgets also count from the mean clock arrival at its

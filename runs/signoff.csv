@@ -20,17 +20,17 @@ aw_top,bench_cycles,10566
 aw_top,bench_latency_cycles,847
 aw_top,bench_latency_spread_cycles,0
 aw_top,bench_pixels_per_cycle,16
-aw_top,cell_area_um2,227156
+aw_top,cell_area_um2,229652
 aw_top,core_area_um2,9.85718e+06
 aw_top,die_area_um2,9.90563e+06
 aw_top,die_aspect_ratio,4.10407
 aw_top,excepted_endpoints,2836
 aw_top,exceptions,18
-aw_top,hold_slack_ns,0.071988
+aw_top,hold_slack_ns,0.032229
 aw_top,max_delays_ns,64.99
 aw_top,period_ns,8.33
-aw_top,power_mw,107.334
-aw_top,setup_slack_ns,0.7324
+aw_top,power_mw,107.53
+aw_top,setup_slack_ns,0.489814
 aw_top,synth_cells,8957
 aw_top,timed_endpoints,8516
-aw_top,wire_length_um,1.26465e+06
+aw_top,wire_length_um,1.27023e+06
