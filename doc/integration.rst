@@ -9,12 +9,10 @@ mark port, APB port, scan ports and supplies. The signals and registers are
 specified in the *Madura-AW interface*, and the floorplan, clocking and
 budgets in the *Madura-AW alignment warper: design plan*.
 
-The figures in these notes come from ``make signoff`` at commit a84b41d,
-which rebuilt lane route 4 and top route 7 from a clean checkout, ran the
-sign-off command on both levels and timed the whole block flat. The run at
-commit ab5899d rebuilt the same databases, with the same reports and
-netlists, and gave the same figures. Each figure
-names the run record that holds it. The block is 6,376.00 x 1,553.58 um
+The figures in these notes come from ``make signoff`` at commit e3b2d59,
+which built lane route 4 and top route 8, ran the sign-off command on both
+levels and timed the whole block flat. Each figure names the run record that
+holds it. The block is 6,376.00 x 1,553.58 um
 (4.10:1), and each lane 1,544.00 x 1,232.28 um, as both levels' sign-off runs
 in ``make signoff`` report them (*Top sign-off* and *Lane sign-off*, sections
 on the whole run from make signoff).
@@ -25,7 +23,7 @@ Outline and pins
 The block's abstract blocks every layer from Metal1 to TopMetal2 over its
 outline, so chip routing must go around it. Its signal pins are on three
 edges. The south edge has none. The positions below were read from the
-top's abstract, which ``make handoff`` wrote from top route 7 in the build of
+top's abstract, which ``make handoff`` wrote from top route 8 in the build of
 ``make signoff``.
 
 ==============  =====  =========  ================================================
@@ -198,8 +196,8 @@ Each lane, chains 0 and 1   2,456 and 2,457
 Top, chains 8, 9 and 10     621, 622 and 96
 ==========================  ====================
 
-In ``make signoff`` at commit a84b41d, ``make scan-sim`` read these lengths
-from the routed netlists of lane route 4 and top route 7 and shifted through
+In ``make signoff`` at commit e3b2d59, ``make scan-sim`` read these lengths
+from the routed netlists of lane route 4 and top route 8 and shifted through
 all 11 chains of the whole block with no mismatch (*Top sign-off*, section
 Whole run from make signoff).
 
@@ -233,11 +231,11 @@ sign-off*, sections on the whole run from make signoff):
 Level  VDD               VSS               Supplies in the run
 =====  ================  ================  ====================================
 Lane   0.069% (0.83 mV)  0.062% (0.74 mV)  the lane's TopMetal1 supply pins
-Top    0.073% (0.88 mV)  0.077% (0.92 mV)  806 VDD and 800 VSS points on the
+Top    0.082% (0.99 mV)  0.063% (0.76 mV)  806 VDD and 800 VSS points on the
                                            TopMetal2 straps, every 200 um
 =====  ================  ================  ====================================
 
-Added rail by rail, the two levels drop 0.142% on VDD and 0.139% on VSS. The
+Added rail by rail, the two levels drop 0.151% on VDD and 0.125% on VSS. The
 top's feed points follow the design plan (section Power). If your grid feeds
 the straps at other points, check the drop again with those points.
 
@@ -307,8 +305,8 @@ Bus plan     both   doc/bus_plan.csv, in the repository            make bus-plan
 Flat timing  both   build/flat/final/flat_timing.rpt               make flat-timing
 ===========  =====  =============================================  ==========================
 
-In the build of ``make signoff`` at commit a84b41d, ``make handoff`` wrote
-every view above from lane route 4 and top route 7, and the merged GDS passed
+In the build of ``make signoff`` at commit e3b2d59, ``make handoff`` wrote
+every view above from lane route 4 and top route 8, and the merged GDS passed
 its check.
 
 The merged GDS holds the whole layout under one top cell, ``aw_top``, with the
@@ -328,7 +326,7 @@ feedthrough ports and their layer, the repeaters and other cells, the routed
 wire by layer, the register stages, and each hop's setup and hold slack from
 the last flat timing run, which must be newer than both databases. It fails
 unless the beats of every lane pass the same number of register stages. On
-lane route 4 and top route 7 from ``make signoff`` it passes (design plan,
+lane route 4 and top route 8 from ``make signoff`` it passes (design plan,
 section Bus plan).
 
 The lane's LEF and Liberty are the files that the top was built and signed
@@ -355,9 +353,8 @@ inputs.
 Sign-off status
 ---------------
 
-Both levels pass sign-off in ``make signoff`` at commit a84b41d. From a clean
-checkout it rebuilt lane route 4 and top route 7, and the sign-off command
-gave ``SIGNOFF PASS`` for the lane with 29 checks and for the top with 30.
+Both levels pass sign-off in ``make signoff`` at commit e3b2d59. It built
+lane route 4 and top route 8, and the sign-off command gave ``SIGNOFF PASS`` for the lane with 29 checks and for the top with 30.
 The top's levels check read the lane's passing report, and its LVS passed 12
 of 12 (*Lane sign-off* and *Top sign-off*, sections on the whole run from make
 signoff). In the bench check of both runs, the workload run of the testbench
@@ -365,15 +362,14 @@ measures 16 pixels a cycle and a latency of 847 cycles on all four lanes,
 with a spread of 0.
 
 Flat timing across the top and its four lanes passes in the same
-``make signoff`` (*Flat timing*, section Top route 7 on lane route 4, from
-make signoff), and so do the scan shift simulation, the four-state simulation,
-the hold-buffer check and the antenna check on the merged GDS. The floorplan
-check passes at the lane (51.9% at the floorplan) and misses at the top on
-utilization alone. From commit ab5899d on, the check prints a miss that the
-pending list names as open and fails nothing on it, as the sign-off command
-does with its own rows, so ``make signoff`` at ab5899d ended without an error;
-at a84b41d it ended with one on the same miss. The top's figure is the first
-open item below.
+``make signoff``, with the stream and mark ports timed against your registers
+(*Flat timing*, section Top route 8 on lane route 4), and so do the scan shift
+simulation, the four-state simulation, the hold-buffer check and the antenna
+check on the merged GDS. The floorplan check passes at the lane (51.9% at the
+floorplan) and misses at the top on utilization alone. It prints a miss that
+the pending list names as open and fails nothing on it, as the sign-off
+command does with its own rows, so ``make signoff`` ended without an error.
+The top's figure is the first open item below.
 
 The antenna check runs the kit's antenna deck with each diode counted only
 from the layer that joins it, on the merged GDS, where the top's wires reach
@@ -382,13 +378,13 @@ cannot see the lanes' inputs through their abstract. On top route 6 the check
 found one coefficient memory address net at a cumulative ratio of 230
 against 200, because OpenROAD leaves out the memory's own ratio inside the
 macro. The top's route stage now places a diode beside every memory input,
-and the check finds no marker (*Top route 7*).
+and the check finds no marker on top route 8 (*Top sign-off*).
 
 The open items are:
 
 - The top fills 18.2% of its area outside the lanes at the floorplan, and
-  21.2% after routing in top route 7, against the specification's starting
-  utilization of 52% (*Top route 7*, and the pending list). The strip's height is
+  21.3% after routing in top route 8, against the specification's starting
+  utilization of 52% (*Top route 8*, and the pending list). The strip's height is
   set by the coefficient memory, as the design plan (section Floorplan)
   explains.
 - The block has 4 x 31,697 + 8,394 = 135,182 cells without buffers at

@@ -340,8 +340,8 @@ Clock gates                              117                        34
 Cell area at synthesis, without buffers  476,819 um2                131,335 um2
 Plain Yosys synthesis for area           about 21,800 cells         7,225 cells
                                          (before the timing pass)
-Routed (lane route 4, top route 7)       44,810 cells and           14,999 cells and
-                                         732,446 um2, the four      227,156 um2, memories
+Routed (lane route 4, top route 8)       44,810 cells and           15,095 cells and
+                                         732,446 um2, the four      229,652 um2, memories
                                          banks excluded             and lanes excluded
 Memories                                 385,067 um2 (four banks)   249,079 um2 (three)
 =======================================  =========================  =========================
@@ -460,7 +460,7 @@ specification. A full-width strip at 52% would be only about 136 um tall, less
 than the coefficient memory, so the top cannot reach 52%. It falls below the
 plan's 30% for three reasons:
 
-- Its logic is smaller than estimated (227,156 um2 routed in top route 7
+- Its logic is smaller than estimated (229,652 um2 routed in top route 8
   against 280,000 um2).
 - The band under the coefficient memory is 121 um rather than about 61 um.
 - The lane is 82 um taller and 144 um wider than the first outline, which
@@ -612,20 +612,20 @@ the table below, one row for each stretch between registers, pins and lane
 ports. It gives the station at the end of each stretch, the feedthrough ports
 and their layer, the repeaters and other cells, the routed wire by layer, the
 register stages, and each hop's setup and hold slack from flat timing. The
-table below was written from top route 7 and lane route 4 as ``make signoff``
-rebuilt them at commit a84b41d, with the hop slacks of the flat timing run in
-the same ``make signoff`` (run record *Flat timing*, section Top route 7 on
-lane route 4, from make signoff). The script also checks that every lane
+table below was written from top route 8 and lane route 4 as ``make signoff``
+built them at commit e3b2d59, with the hop slacks of the flat timing run in
+the same ``make signoff`` (run record *Flat timing*, section Top route 8 on
+lane route 4). The script also checks that every lane
 passes the same number of register stages. It counts 2 + 5, 3 + 4, 4 + 3 and
 5 + 2 stages for lanes 0 to 3, from the raster-in pins to the ingress station
 and from the egress station to the warped-out pins, so every lane passes 7.
 
-.. csv-table:: Bus plan, top route 7 on lane route 4, from make signoff at a84b41d
+.. csv-table:: Bus plan, top route 8 on lane route 4, from make signoff at e3b2d59
    :file: bus_plan.csv
    :header-rows: 1
 
 Every hop meets setup and hold at both corners. The least setup slack of a
-hop at slow is +3.106 ns, on raster in from lane 1 to lane 2. Section Budgets
+hop at slow is +3.093 ns, on raster in from lane 1 to lane 2. Section Budgets
 gives the hold margins.
 
 The workload run of the testbench measures a latency of 847 cycles from
@@ -793,15 +793,14 @@ Hold on the hops between lanes is checked flat, with OCV on the trunk
 branches and lane trees that the two lanes don't share. Lanes 1 and 2 share
 only the root, so their hop has the least margin.
 
-After routing the trunk reaches the four lane clk pins at 2.496 to 2.596 ns at
-slow, within 0.100 ns of each other, and the top's port registers have their
-mean at 4.389 ns (top route 7, as ``make signoff`` rebuilt it). Flat timing
-on the extracted views of top route 7 and lane route 4 in the same
-``make signoff`` holds every hop (run record *Flat timing*, section Top route 7
-on lane route 4, from make signoff). The hop from lane 1 to lane 2 has the
-least hold slack between lanes at fast, +0.889 ns on raster in and +0.759 ns
-on warped out, and the least of all is +0.261 ns at fast from lane 3 into the
-top.
+After routing the trunk reaches the four lane clk pins at 2.603 to 2.630 ns at
+slow, within 0.027 ns of each other, and the top's port registers have their
+mean at 4.457 ns (top route 8 in ``make signoff`` at e3b2d59). Flat timing on
+the extracted views of top route 8 and lane route 4 in the same
+``make signoff`` holds every hop (run record *Flat timing*, section Top route 8
+on lane route 4). The hop from lane 1 to lane 2 has the least hold slack
+between lanes at fast, +0.884 ns on raster in and +0.755 ns on warped out, and
+the least of all is +0.225 ns at fast from lane 3 into the top.
 
 In func the rst_n paths are bounded by a maximum delay of 16.66 ns, two
 periods, with no hold check. The bound counts from the input delay, which
@@ -858,8 +857,8 @@ fails when a point is off its wire or the table no longer matches the grid.
 
 Both routed grids pass the flow's connection check, with every supply pin on
 its net and both nets connected, and both pass sign-off's grid check in
-``make signoff`` at commit a84b41d. In the same runs the lane's static IR drop
-is 0.069% (0.83 mV) on lane route 4, and the top's is 0.077% (0.92 mV) on top
-route 7 with the feed points above, each against its share of 1.5% (run
+``make signoff`` at commit e3b2d59. In the same runs the lane's static IR drop
+is 0.069% (0.83 mV) on lane route 4, and the top's is 0.082% (0.99 mV) on top
+route 8 with the feed points above, each against its share of 1.5% (run
 records *Lane sign-off* and *Top sign-off*, sections on the whole run from
-make signoff). Added, the two levels drop at most 0.146% of the supply.
+make signoff). Added, the two levels drop at most 0.151% of the supply.

@@ -327,3 +327,41 @@ spread grew by 2 ps.
 
 ``make hold-check`` in the same run gives hold buffers of 1.34% of the lane's
 cell area and 6.30% of the top's, against the limit of 10%.
+
+Top route 8 on lane route 4
+---------------------------
+
+The script now also times the stream and mark ports against virtual clocks
+at the neighbours' port registers, 5.0 ns at slow and 2.2 ns at fast, 5%
+early or late (`Top route 8 <top_route_8.rst>`__). That check fails top
+route 7 on warped-out and ``mark_ready`` hold. The flat timing step of
+``make signoff`` at commit e3b2d59 passes on top route 8:
+
+==========================================  ==================  ==================
+Figure                                      func, slow          func, fast
+==========================================  ==================  ==================
+Setup WNS                                   +0.488 ns           +2.660 ns
+Hold WNS                                    +0.148 ns           +0.032 ns
+Least hop hold (lane 3 to the top)          +0.612 ns           +0.225 ns
+Hop hold, top to lane 0 (raster in)         +1.090 ns           +0.375 ns
+Ports against the neighbours, least setup   +0.942 ns           +2.860 ns
+Ports against the neighbours, least hold    +0.605 ns           +0.164 ns
+Latest clock insertion                      4.923 ns            2.181 ns
+Port-register arrivals, offset and spread   0.066, 0.131 ns     0.026, 0.049 ns
+==========================================  ==================  ==================
+
+.. code-block:: text
+
+   ports            func-slow at 5.00     func-fast at 2.20
+   raster_in            0.942 / 1.055         2.860 / 0.423
+   rin_ready            1.856 / 1.098         3.356 / 0.334
+   wout                 1.504 / 0.605         2.985 / 0.164
+   mark_in              1.097 / 0.916         3.289 / 0.375
+   mark_ready           2.531 / 1.017         3.900 / 0.312
+   FLAT TIMING PASS
+
+The worst setup path runs from ``rin_valid`` into ``u_ingress.rin_ready``
+against the wider input budget, and the worst hold path is a register path
+inside the top. ``make hold-check`` in the same run gives hold buffers of
+1.34% of the lane's cell area and 7.17% of the top's, against the limit of
+10%.

@@ -659,6 +659,47 @@ left out of every whole sign-off run, and ran in DRC runs of their own.
      - 227,156 um2 (21.2%), 14,999 cells
      - `Release runs <release.rst>`__
 
+   * - Top route 7, flat timing against the neighbours (6ced1cf)
+     - aw_top
+     - top route 7 rebuilt on lane route 4, flat timing only, FAIL on the ports against the neighbours
+     - +0.177 ns (raster in, slow, against the neighbours)
+     - 0 ns
+     - -0.690 ns (warped out, slow, against the neighbours)
+     - 0
+     - not run
+     - 227,156 um2 (21.2%), 14,999 cells
+     - `Top route 8 <top_route_8.rst>`__
+   * - Top route 8, runs 1 to 3 (gaps from the tree stage, from the global routes, outputs repaired 0.25 ns wider)
+     - aw_top
+     - routed and extracted, sign-off timing only, FAIL (runs 1 and 2 output hold, run 3 capacitance)
+     - +0.511 ns, +0.511 ns, +0.515 ns
+     - 0 ns
+     - -0.086 ns, -0.086 ns (fast), +0.074 ns
+     - 0
+     - 0 router violations
+     - 228,166 um2 and 229,293 um2 (21.2%, 21.3%), 15,011 and 15,082 cells
+     - `Top route 8 <top_route_8.rst>`__
+   * - Lane sign-off, make signoff (e3b2d59)
+     - aw_lane
+     - lane route 4, whole sign-off, PASS (29 checks), lock compared
+     - +0.269 ns
+     - 0 ns
+     - +0.047 ns
+     - 0
+     - 0 markers
+     - 732,446 um2 (59.5%)
+     - `Lane sign-off <lane_signoff.rst>`__
+   * - Top route 8 and sign-off, make signoff (e3b2d59)
+     - aw_top
+     - routed to GDS, whole sign-off, PASS (30 checks); flat timing with the ports against the neighbours PASS; antenna check 0 markers; floorplan check OPEN on the listed utilization
+     - +0.490 ns
+     - 0 ns
+     - +0.032 ns
+     - 0
+     - 0 markers
+     - 229,652 um2 (21.3%), 15,095 cells
+     - `Top route 8 <top_route_8.rst>`__, `Top sign-off <top_signoff.rst>`__
+
 The flat timing of both levels on the routed views is recorded in `Flat
 timing <flat_timing.rst>`__. ``runs/signoff.csv`` holds the figures of the
 levels' sign-off runs, written by ``signoff run --record``.

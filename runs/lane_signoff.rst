@@ -271,3 +271,15 @@ passes with the lock comparison:
    PASS  drc          3 of 3 items passed, 1229 s
    PASS  mutants      2 of 2 items passed, 1322 s
    SIGNOFF PASS aw_lane: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The run at e3b2d59 (3 jobs, beside the top's build of top route 8) read the
+lane built at the start of the same session from the same lane files, its
+``--record`` left the lane's recorded figures unchanged, and the lane passes
+with the lock comparison:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  drc          3 of 3 items passed, 660 s
+   PASS  mutants      2 of 2 items passed, 830 s
+   SIGNOFF PASS aw_lane: 29 passed; not applicable: frozen, rebuilt, levels, faults, record

@@ -405,3 +405,64 @@ minutes of its second half):
 
 The first ``check_floorplan`` line is the lane's. ``xsim`` and ``scan-sim``
 (2 lane chains and 11 top chains, no mismatch) passed in the same run.
+
+Whole run from make signoff at e3b2d59, top route 8
+---------------------------------------------------
+
+``make signoff SIGNOFF_ARGS=--record SIGNOFF_JOBS=3`` ran in the main
+checkout at commit e3b2d59, whose stream and mark budgets count from the
+neighbours' registers (`Top route 8 <top_route_8.rst>`__). Its build folder
+was new in this session, and the lane stages had been built at its start
+from the same lane files. The lane's run passes with the figures of lane
+route 4, and the top's run passes every check, the lock comparison included:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  lvs          12 of 12 items passed, 534 s
+   PASS  slack        39 of 39 items passed, 564 s
+   PASS  drc          3 of 3 items passed, 748 s
+   PASS  mutants      2 of 2 items passed, 974 s
+   PASS  levels       1 of 1 items passed, 0 s
+   SIGNOFF PASS aw_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+==============================  ==================================================
+Figure                          Value
+==============================  ==================================================
+Setup slack, slow               +0.490 ns (func), +21.280 ns (shift)
+Hold slack, fast                +0.032 ns (func); +0.148 ns at slow
+Stream and mark gaps            0.956 ns (slow), 0.646 ns (typ), 0.454 ns (fast)
+Clock slew                      59 ps (limit 150 ps at typ)
+Clock latency, skew             4.520 ns mean at slow, skew 0.287 ns
+Port skew                       0.128 ns
+Power                           107.53 mW, 94.10 mW of it in memories and lanes
+IR drop                         0.082% (0.99 mV) on VDD, 0.063% on VSS
+Die                             6,376.00 x 1,553.58 um, 4.10:1, 9,905,626 um2
+Placed cells, cell area         15,095, 229,652 um2
+Cells over both levels          134,776
+Mutants                         30 of 30 with the extra bench
+DRC, main deck                  0 markers; LVS 12 of 12 with the lane's inside
+                                taken from its passing run
+==============================  ==================================================
+
+The project's checks pass on the same databases, and the top's floorplan
+check prints its one miss as open under its row in ``signoff/pending``.
+``make signoff`` ended without an error, and ``make handoff`` then wrote the
+views and passed its GDS check:
+
+.. code-block:: text
+
+   hold_buffers: PASS, aw_lane hold buffers 1.34% of standard-cell area (limit: under 10%)
+   hold_buffers: PASS, aw_top hold buffers 7.17% of standard-cell area (limit: under 10%)
+   FLAT TIMING PASS
+   antenna check: the deck finished in 14.6 minutes
+   antenna check: 31 rules, 0 markers
+   ANTENNA CHECK PASS
+   check_floorplan: PASS
+   check_floorplan: OPEN, 1 listed miss: utilization
+   SIGNOFF PASS aw_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+The first ``check_floorplan`` line is the lane's. ``xsim`` and ``scan-sim``
+(2 lane chains and 11 top chains, no mismatch) passed in the same run. The
+run was started from the main checkout rather than a clean one, and no
+release run was made on it.
